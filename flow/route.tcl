@@ -5,6 +5,6 @@ load_stage $build_dir/5_1_global_route.odb
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 # Detailed route
-detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \
-    -output_drc $build_dir/reports/5_route_drc.rpt -verbose 1
+# The layers come from set_routing_layers above.
+detailed_route -output_drc $build_dir/reports/5_route_drc.rpt -verbose 1
 write_db $build_dir/5_route.odb
