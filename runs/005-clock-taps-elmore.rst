@@ -37,8 +37,9 @@ setup WNS after repair, SS         -19.5 ps      +41.2 ps
 Global routing found no overflow. Its parasitics took setup to -128.0 ps, and repair on them
 brought it back to -3.3 ps (TNS -5.9 ps) with hold at +8.4 ps. The worst paths now run from
 ``g_group[0].u_group.u_main.write_data`` into the write data pins of the macros of groups 2 and
-5: synthesis merged the six groups' equal write-data registers into group 0's copy, which then
-drives all twelve group macros across the die. The run was stopped before detailed routing.
+5. The bank is the configuration engine's single write buffer, which feeds all twelve group macros
+by design; the flattened netlist names it after one of its loads. (This record first said that
+synthesis had merged six per-group copies; the RTL has only the one buffer.) The run was stopped before detailed routing.
 
 ::
 

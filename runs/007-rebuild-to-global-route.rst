@@ -13,8 +13,10 @@ the clock tree repeated run 005 to the tenth of a picosecond, on 14 threads wher
    5_2_repair: setup WNS -1.7 ps, TNS -2.3 ps (slow); hold WNS 9.5 ps (fast); 30906 cells, 4915.5 um2, SLVT 2.5%
 
 Global routing left no overflow. Its first parasitics cost 260 ps of setup, mostly on the write
-data: synthesis merged the six groups' equal ``write_data`` registers into group 0's copy, and that
-one register bank drives the write data pins of all twelve group macros across the die. Repair on
+data: the configuration engine's single 256-bit write buffer drives the write data pins of all
+twelve group macros across the die, and the flattened netlist names that bank after one of its
+loads, ``g_group[0].u_group.u_main.write_data``. (This record first said that synthesis had merged
+six per-group copies; the RTL has only the one buffer, as the plan has it.) Repair on
 the global route's parasitics brought the worst path to -1.7 ps, from
 ``g_group[0].u_group.u_main.write_data[54]`` to the main macro of group 5. The next worst runs from
 the request FIFO head into group 5's key register (-0.6 ps). Seven buffers still break the 320 ps
@@ -45,6 +47,7 @@ hold WNS after global route repair, FF   +8.4 ps      +9.5 ps
 cells after global route repair          30,860       30,906
 =======================================  ===========  ===========
 
-Next: keep the six write-data register banks apart in synthesis, register each group's clock-gate
-enable a cycle earlier, place the macro clock taps from measured arrivals, and repair the remaining
-slew before detailed routing.
+Next, as first written: keep the six write-data register banks apart in synthesis, register each
+group's clock-gate enable a cycle earlier, place the macro clock taps from measured arrivals, and
+repair the remaining slew before detailed routing. The first item rested on the misreading above and
+was dropped; the second waits for a path that misses (run 008 and later).

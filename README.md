@@ -51,8 +51,10 @@ values of `OVERFLOW_ENTRIES` and the fill that the reference model reaches on ra
 
 - Clock insertion and skew miss their limits (above). The macro clock pins hang late on the register
   tree.
-- Synthesis merges the six groups' equal write-data registers into one, which then drives all twelve
-  group macros across the die. These are the worst paths after global routing.
+- The 256-bit write buffer is one register bank in the west band, as the plan has it, and its
+  broadcast trees reach all twelve group macros across the die. These are the worst paths after
+  global routing (the flattened netlist names the bank after one of its loads,
+  `g_group[0].u_group.u_main.write_data`).
 - Each group's clock-gate enable is decoded from the request FIFO head in the same cycle, about
   770 ps of logic into the gate's enable pin, which the tree then clocks about 150 ps early.
 - The bench does not test the wrap of the 32-bit lookup and 16-bit parity counters, or a credit
