@@ -23,11 +23,18 @@ set status [catch {
     set_propagated_clock [all_clocks]
 
     # Parasitics
-    # A given SPEF is used as it is, else the flow's placement estimates.
+    # A given SPEF is used as it is. The final database is read with its extracted SPEF, which
+    # must then exist; earlier stages with the flow's placement estimates.
+    set spef ""
     if {[info exists ::env(SPEF)]} {
-        if {![file exists $::env(SPEF)]} { error "no $::env(SPEF)" }
-        read_spef $::env(SPEF)
-        figure parasitics $::env(SPEF)
+        set spef $::env(SPEF)
+    } elseif {[file tail $database] eq "6_final.odb"} {
+        set spef [file rootname $database].spef
+    }
+    if {$spef ne ""} {
+        if {![file exists $spef]} { error "no $spef" }
+        read_spef $spef
+        figure parasitics $spef
     } else {
         estimate_parasitics -placement
         figure parasitics placement_estimate
