@@ -3,6 +3,10 @@
 DESIGN      := ironwood_lpm
 BUILD_DIR   ?= build/$(DESIGN)
 NUM_THREADS ?= 4
+# The outline is fixed at RTL freeze: the standard-cell area, by the cells' LEF outlines, that the
+# frozen netlist gave at synthesis. The floorplan sizes the core from it and the macros at 45%.
+OUTLINE_CELL_AREA ?= 3776.4
+export OUTLINE_CELL_AREA
 PYTHON      ?= $(or $(PYTHON_EXE),python3)
 export BUILD_DIR NUM_THREADS
 export TMPDIR ?= /tmp
