@@ -22,7 +22,7 @@ LOGS     := $(BUILD_DIR)/logs
 
 COMMON := flow/config.tcl flow/setup.tcl constraints/func.sdc
 
-.PHONY: all synth floorplan global place cts groute route final ci early clean FORCE
+.PHONY: all synth floorplan global place cts groute route rrepair final ci early clean FORCE
 all: final
 
 # Stamps
@@ -89,8 +89,16 @@ $(BUILD_DIR)/5_route.odb: $(STAMPS)/route
 	$(call run,route,$(OPENROAD) flow/route.tcl)
 route: $(BUILD_DIR)/5_route.odb
 
+# Repair on the routed database
+# Extraction runs in its own session, since it rewrites the wires that it reads.
+$(eval $(call stamp,rrepair,$(BUILD_DIR)/5_route.odb flow/net_names.tcl flow/route_extract.tcl flow/route_repair.tcl $(COMMON)))
+$(BUILD_DIR)/5_3_route_repair.odb: $(STAMPS)/rrepair
+	$(call run,route_extract,$(OPENROAD) flow/route_extract.tcl)
+	$(call run,route_repair,$(OPENROAD) flow/route_repair.tcl)
+rrepair: $(BUILD_DIR)/5_3_route_repair.odb
+
 # Fill, final views and GDS
-$(eval $(call stamp,final,$(BUILD_DIR)/5_route.odb flow/finish.tcl flow/gds.py $(COMMON)))
+$(eval $(call stamp,final,$(BUILD_DIR)/5_3_route_repair.odb flow/finish.tcl flow/gds.py $(COMMON)))
 $(BUILD_DIR)/6_final.odb: $(STAMPS)/final
 	$(call run,finish,$(OPENROAD) flow/finish.tcl)
 	$(call run,gds,$(KLAYOUT) -zz -rd design=$(DESIGN) -rd build=$(BUILD_DIR) -r flow/gds.py)
@@ -126,9 +134,11 @@ views: $(BUILD_DIR)/6_final.odb
 
 # Full sign-off
 # The sign-off command and the project's own checks both run, and the target fails if either did.
+# SIGNOFF_ARGS passes options such as --record, which renews runs/signoff.csv.
+SIGNOFF_ARGS ?=
 signoff: final views
 	@failed=; \
-	signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS) || failed="$$failed signoff"; \
+	signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory checks || failed="$$failed checks"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 

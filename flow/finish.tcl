@@ -1,7 +1,7 @@
 # Fill, final database, DEF and netlist, then extracted timing
 
 source flow/setup.tcl
-load_stage $build_dir/5_route.odb
+load_stage $build_dir/5_3_route_repair.odb
 
 # Fill
 # Fillers only: decap cells placed after routing can break spacing to the wires.
@@ -22,4 +22,9 @@ read_constraints
 set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build_dir/6_final.spef
+# The report reads the SPEF back for each corner, as sign-off does: timed on the session's own
+# extraction, run 008 read +54.0 ps of setup where the SPEF and sign-off read -32.8 ps.
+foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/6_final.spef
+}
 report_stage 6_final

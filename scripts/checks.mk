@@ -23,6 +23,6 @@ check-cells:
 # Every check runs, and the target fails if any of them did.
 checks:
 	@failed=; for target in $(OWN_CHECKS); do \
-		$(MAKE) --no-print-directory $(addprefix -f ,$(MAKEFILE_LIST)) $$target || failed="$$failed $$target"; \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi

@@ -80,8 +80,5 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "asynchronous reset input, synchronised by two registers in reset_sync"
 
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "the same synchroniser; its two stages stay adjacent in their scan chain"
+# The shift mode only shifts the chains, and sign-off searches no crossing in it, so rst_n has
+# one entry, for func. Its two synchroniser stages stay adjacent in their scan chain.

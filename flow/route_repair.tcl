@@ -1,0 +1,68 @@
+# Repair on the routed database
+# Sign-off of run 008 left, on its extracted wires, 4 write-data endpoints 33 ps short of setup, 3
+# scan inputs 4 ps short of hold and 9 pins up to 30 ps over the 320 ps slew limit. Slew and hold
+# are repaired here on the routed wires: only the nets of new or moved cells are routed again.
+
+source flow/setup.tcl
+load_stage $build_dir/5_route.odb
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set block [ord::get_db_block]
+
+# Net names, as in the extraction session
+source flow/net_names.tcl
+rename_nets_apart $block
+
+# Parasitics
+# The routed nets take the extracted SPEF (route_extract.tcl); nets that the repair creates or
+# changes take placement estimates, since the global router cannot rebuild every routed net's tree
+# (RSZ-0074 on the write-data trees).
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [$inst getLocation]
+}
+global_route -start_incremental
+estimate_parasitics -placement
+foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/5_route.spef
+}
+report_stage 5_3_route_before_repair
+
+# Repair
+# Slew, with a margin, on the write-data trees, whose slow edges also make the setup misses; then
+# hold. Setup repair is left out: with the global route open it stopped on GRT-0703 (run 008).
+repair_design -slew_margin 10
+repair_timing -hold -hold_margin 5
+detailed_placement
+
+# Nets to route again: every net on a new cell or on a cell that was resized or moved
+set touched {}
+set added 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} { incr added }
+    if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        dict set touched [$net getName] $net
+    }
+}
+foreach net [$block getNets] {
+    if {[$net getWire] eq "NULL" && [$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        dict set touched [$net getName] $net
+    }
+}
+puts "route repair: $added new cells, [dict size $touched] nets to route again"
+foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/5_3_congestion.rpt
+
+# Detailed route: the router keeps the existing wires and routes the nets that have none.
+detailed_route -output_drc $build_dir/reports/5_3_route_drc.rpt -verbose 1
+report_stage 5_3_route_repair
+write_db $build_dir/5_3_route_repair.odb
