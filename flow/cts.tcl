@@ -199,6 +199,74 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
+# Measured correction of the taps
+# The estimate above misses the tap's own delay and the load that each tap adds to its source, so
+# the macros came out 10 to 60 ps late and one group 39 ps early (run 007), and moving taps by the
+# error alone did not converge. Each tap that is more than 5 ps from the free registers' mean now
+# tries the eight sources that the estimate ranks best for it, is timed on each, and keeps the one
+# that lands closest. A gate's registers follow its clock pin by a fixed depth, measured once.
+proc tap_source {buffer} { [$buffer findITerm A] getNet }
+proc ranked_sources {x y wanted load count} {
+    set scored {}
+    foreach entry $::tree {
+        lassign $entry net nx ny time
+        if {[dict exists $::added $net] && [dict get $::added $net] >= 2} continue
+        set distance [expr {double(abs($nx - $x) + abs($ny - $y)) / $::dbu}]
+        lappend scored [list [expr {abs($time + $::tap_delay + [wire_delay $distance $load] - $wanted)}] $entry]
+    }
+    return [lmap item [lrange [lsort -real -index 0 $scored] 0 [expr {$count - 1}]] { lindex $item 1 }]
+}
+proc put_tap {buffer net x y} {
+    dict incr ::added [tap_source $buffer] -1
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $net
+    dict incr ::added $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+}
+set depth {}
+foreach {inst entry} $gates {
+    dict set depth $inst [expr {[mean_below $inst] - [arrival [sta_name $inst]/CLK]}]
+}
+proc sink_arrival {inst} {
+    if {[dict exists $::depth $inst]} { return [expr {[arrival [sta_name $inst]/CLK] + [dict get $::depth $inst]}] }
+    return [arrival "[sta_name $inst]/clk"]
+}
+for {set round 1} {$round <= 2} {incr round} {
+    lassign [free_tree] loaded_tree loaded_target
+    # Sources are the tree's own nets, never another tap.
+    set tree [lmap entry $loaded_tree { expr {[string match clock_tap_* [[lindex $entry 0] getName]] ? [continue] : $entry} }]
+    set tried 0
+    set worst 0.0
+    foreach {inst entry} [concat $gates $macro_taps] {
+        lassign $entry buffer x y
+        set best_error [expr {[sink_arrival $inst] - $loaded_target}]
+        if {abs($best_error) <= 5.0} continue
+        set is_gate [dict exists $depth $inst]
+        set load [expr {$is_gate ? 1.0 : 25.0}]
+        set wanted [expr {$is_gate ? $loaded_target - [dict get $depth $inst] : $loaded_target}]
+        lassign [$buffer getLocation] bx by
+        set best [list [tap_source $buffer] $bx $by]
+        foreach candidate [ranked_sources $x $y $wanted $load 8] {
+            lassign $candidate net nx ny
+            put_tap $buffer $net $nx $ny
+            estimate_parasitics -placement
+            set error [expr {[sink_arrival $inst] - $loaded_target}]
+            incr tried
+            if {abs($error) < abs($best_error)} {
+                set best_error $error
+                set best [list $net $nx $ny]
+            }
+        }
+        put_tap $buffer {*}$best
+        set worst [expr {max($worst, abs($best_error))}]
+    }
+    estimate_parasitics -placement
+    puts [format "tap round %d: mean %.1f ps, %d sources tried, worst tap error %.1f ps" $round $loaded_target $tried $worst]
+}
+detailed_placement
+estimate_parasitics -placement
+
 # Arrivals with the taps
 lassign [free_tree] loaded_tree loaded_target
 puts [format "free registers' mean clock arrival with the taps: %.1f ps" $loaded_target]
