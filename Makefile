@@ -22,7 +22,7 @@ LOGS     := $(BUILD_DIR)/logs
 
 COMMON := flow/config.tcl flow/setup.tcl constraints/func.sdc
 
-.PHONY: all synth floorplan global place cts groute route rrepair final ci early clean FORCE
+.PHONY: all synth floorplan global place cts groute route rrepair teco final ci early clean FORCE
 all: final
 
 # Stamps
@@ -97,8 +97,15 @@ $(BUILD_DIR)/5_3_route_repair.odb: $(STAMPS)/rrepair
 	$(call run,route_repair,$(OPENROAD) flow/route_repair.tcl)
 rrepair: $(BUILD_DIR)/5_3_route_repair.odb
 
+# Setup and slew ECO by threshold swap, which changes no wire
+$(eval $(call stamp,teco,$(BUILD_DIR)/5_3_route_repair.odb flow/eco_extract.tcl flow/timing_eco.tcl $(COMMON)))
+$(BUILD_DIR)/5_4_timing_eco.odb: $(STAMPS)/teco
+	$(call run,eco_extract,$(OPENROAD) flow/eco_extract.tcl)
+	$(call run,timing_eco,$(OPENROAD) flow/timing_eco.tcl)
+teco: $(BUILD_DIR)/5_4_timing_eco.odb
+
 # Fill, final views and GDS
-$(eval $(call stamp,final,$(BUILD_DIR)/5_3_route_repair.odb flow/finish.tcl flow/gds.py $(COMMON)))
+$(eval $(call stamp,final,$(BUILD_DIR)/5_4_timing_eco.odb flow/finish.tcl flow/gds.py $(COMMON)))
 $(BUILD_DIR)/6_final.odb: $(STAMPS)/final
 	$(call run,finish,$(OPENROAD) flow/finish.tcl)
 	$(call run,gds,$(KLAYOUT) -zz -rd design=$(DESIGN) -rd build=$(BUILD_DIR) -r flow/gds.py)

@@ -1,7 +1,7 @@
 # Fill, final database, DEF and netlist, then extracted timing
 
 source flow/setup.tcl
-load_stage $build_dir/5_3_route_repair.odb
+load_stage $build_dir/5_4_timing_eco.odb
 
 # Fill
 # Fillers only: decap cells placed after routing can break spacing to the wires.
