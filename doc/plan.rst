@@ -173,7 +173,7 @@ The core is a 1.5:1 rectangle, wide from west to east, sized for 45% utilisation
 
 with 18,466 um\ :sup:`2` of macros (six 16.72 x 84 um main macros, six 33.25 x 46.8 um overflow
 macros and one 16.72 x 42 um next-hop macro). At 4,000 to 6,000 um\ :sup:`2` of cells this gives
-about 274 x 182 um to 286 x 190 um. The outline is fixed at RTL freeze.
+about 274 x 182 um to 286 x 190 um. The outline is fixed at RTL freeze (below, under RTL freeze).
 
 Requests enter at the middle of the west edge and results leave at the middle of the east edge. Six
 groups sit in three columns of 70 um between two bands: groups 0 to 2 against the north edge and 3 to 5
@@ -284,6 +284,23 @@ flip-flops are required by the pipeline itself: the result FIFO (16 x 93 bits), 
 registers (6 x 236 bits) and a 44-bit key pipe in every group. Timing repair, the clock tree and hold
 buffers add about 20% to the cell count by the routed database, so the block ends near 30,000 logic
 instances, not 50,000. Nothing was added to reach the estimate.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 8558699, the RTL of runs 007 and 008. Those runs call for no RTL change:
+the worst paths after routing are the write-data broadcast from the one write buffer to the far
+macros and the hold of the SRAM inputs, both physical. The clock-gate enables, decoded from the
+request FIFO head in the same cycle, have 110 ps of setup slack or more at SS in the sign-off of
+run 008, so they need no earlier register. From here on an RTL change
+needs a reason from a report, a review or a failing test, named in its commit.
+
+The frozen netlist (the flow's synthesis, ``build/ironwood_lpm/1_synth.v``) has 24,275 instances
+with the 13 macros, 6,200 flip-flops and 3,358.8 um\ :sup:`2` of standard cells by their Liberty
+areas, 3,776.4 um\ :sup:`2` by their LEF outlines. The floorplan sizes the outline from the LEF
+figure, which the Makefile now holds as ``OUTLINE_CELL_AREA``: at 45% and 1.5:1 with the
+18,465.7 um\ :sup:`2` of macros the core is 272.268 x 181.440 um, the die 274.428 x 183.600 um, and
+the floorplan keeps that outline from now on.
 
 Verification
 ------------

@@ -9,3 +9,11 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 003-clock-root-at-pin,detailed_route (stopped in its third pass),,,,0,2128,4946.4
 005-clock-taps-elmore,global_route,-3.3,-5.9,8.4,0,,4907.0
 007-rebuild-to-global-route,global_route,-1.7,-2.3,9.5,0,,4915.5
+008-first-full-pass,detailed_route,,,,0,0,4915.5
+008-first-full-pass,signoff before repair (renamed nets),-32.8,-46.1,-4.1,0,0,4915.5
+008-first-full-pass,route_repair,-6.4,-13.2,5.1,0,0,4924.8
+008-first-full-pass,signoff after route_repair,-4.1,-6.9,,0,,4924.8
+008-first-full-pass,timing_eco,5.3,0.0,3.5,0,0,4924.8
+009-measured-clock-taps,cts,40.6,0.0,6.0,,,4845.3
+009-measured-clock-taps,global_route (failed: GRT-0116),,,,15 edges over by 1,,
+008-first-full-pass,signoff (final),5.3,0.0,3.5,0,0,4924.8
