@@ -10,7 +10,9 @@ Detailed routing
 
 The committed ``route.tcl`` first stopped at once: ``detailed_route`` no longer takes
 ``-bottom_routing_layer`` (DRT-0509), so the layers now come from ``set_routing_layers`` alone
-(commit cdf73dc). The router then took 1 h 24 min and ended with no violations:
+(commit cdf73dc). The router was run with that script in a scratch build folder, beside other
+runs, and its ``5_route.odb`` copied into the build with the stamp that ``make`` computes for those
+inputs. It took 1 h 24 min and ended with no violations:
 
 ::
 
