@@ -167,13 +167,31 @@ check-handoff-sdc:
 .PHONY: level-views check-handoff-sdc
 
 # Full sign-off
-# The sign-off command and the project's own checks both run, and the target fails if either did.
-# SIGNOFF_ARGS passes options such as --record, which renews runs/signoff.csv.
+# The base and the three ECO revisions, which start from the base's final database (eco/eco.mk),
+# are built and signed off in one run. Each level's target runs the sign-off command and the
+# project's own checks, records what failed in build/LEVEL/signoff.result and goes on, so that every
+# level is judged; make signoff then fails if any level did. make -j2 lets a level's sign-off run
+# beside the next revision's routing. SIGNOFF_ARGS passes options such as --record, which renews the
+# level's rows in runs/signoff.csv.
 SIGNOFF_ARGS ?=
-signoff: final views
+SIGNOFF_JOBS ?= $(NUM_THREADS)
+# One sign-off run at a time under make -j, since each renews its own rows of runs/signoff.csv
+SIGNOFF_ONE := flock build/.signoff.lock
+LEVELS := $(DESIGN) $(ECO_LEVELS)
+
+signoff-$(DESIGN): final views
 	@failed=; \
-	signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
+	$(SIGNOFF_ONE) signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory checks || failed="$$failed checks"; \
+	echo "$$failed" > $(BUILD_DIR)/signoff.result
+
+signoff: $(addprefix signoff-,$(LEVELS))
+	@failed=; for level in $(LEVELS); do \
+		test -f build/$$level/signoff.result || { failed="$$failed $$level(no result)"; continue; }; \
+		result=$$(cat build/$$level/signoff.result); \
+		if [ -n "$$result" ]; then echo "$$level failed:$$result"; failed="$$failed $$level"; \
+		else echo "$$level: sign-off command and own checks passed or open"; fi; \
+	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # Test command
@@ -185,7 +203,7 @@ check:
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory eco-check
 
-.PHONY: views signoff check
+.PHONY: views signoff signoff-$(DESIGN) check
 
 # README picture of the latest stage
 PICTURE_STAGE ?= 6_final

@@ -111,3 +111,85 @@ eco-check:
 		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-check-$$level || failed="$$failed $$level"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "eco-check failed:$$failed"; exit 1; fi
+
+# Routed revisions
+# Each revision's final database comes from its start database by one ECO script, which maps the
+# change to cells by hand, so the patched netlist is not one of its inputs. Sign-off proves the two
+# equal.
+# ECO_BASE may name another routed base database, with its SPEF beside it. The hold repair reads that
+# SPEF for the start's nets. The revision's own SPEF, Verilog and GDS come from the same run.
+ECO_BASE ?= build/ironwood_lpm/6_final.odb
+ECO_START_ironwood_lpm_eco1 := $(ECO_BASE)
+ECO_START_ironwood_lpm_eco2 := $(ECO_BASE)
+ECO_START_ironwood_lpm_eco1_eco2 := build/ironwood_lpm_eco1/6_final.odb
+ECO_SCRIPT_ironwood_lpm_eco1 := eco/eco1/eco.tcl
+ECO_SCRIPT_ironwood_lpm_eco2 := eco/eco2/eco.tcl
+ECO_SCRIPT_ironwood_lpm_eco1_eco2 := eco/eco2/eco.tcl
+ECO_FLOW := eco/eco_common.tcl flow/setup.tcl flow/config.tcl constraints/func.sdc flow/gds.py
+
+# A final database's SPEF is written in the same run
+build/%/6_final.spef: build/%/6_final.odb ;
+
+# eco_run(level, step, command): as the Makefile's run, with the log in the revision's folder
+define eco_run
+	@mkdir -p build/$(1)/logs
+	@echo "$(1) $(2): started"
+	@start=$$(date +%s); \
+	if $(3) > build/$(1)/logs/$(2).log 2>&1; then \
+		echo "$(1) $(2): done in $$(( $$(date +%s) - start )) s"; \
+	else \
+		tail -30 build/$(1)/logs/$(2).log; echo "$(1) $(2): failed, see build/$(1)/logs/$(2).log"; exit 1; \
+	fi
+endef
+
+# One detailed router at a time
+# An ECO's detailed route holds about 19 GB, so the revisions are routed one after another even under
+# make -j: ECO 2 waits for ECO 1's database and the stacked revision for ECO 2's.
+ECO_AFTER_ironwood_lpm_eco1 :=
+ECO_AFTER_ironwood_lpm_eco2 := build/ironwood_lpm_eco1/6_final.odb
+ECO_AFTER_ironwood_lpm_eco1_eco2 := build/ironwood_lpm_eco2/6_final.odb
+
+# A revision's database is made here unless BUILD_DIR names that revision, in which case the
+# Makefile's own stage rules hold the name.
+define eco_route
+$(call eco_stamp,$(1),eco,$$(ECO_START_$(1)) $$(ECO_START_$(1):.odb=.spef) $$(ECO_SCRIPT_$(1)) $(ECO_FLOW))
+
+ifneq ($(abspath $(BUILD_DIR)),$(abspath build/$(1)))
+build/$(1)/6_final.odb: build/$(1)/stamps/eco | $$(ECO_AFTER_$(1))
+	$$(call eco_run,$(1),eco,ECO_START=$$(ECO_START_$(1)) BUILD_DIR=build/$(1) $$(OPENROAD) $$(ECO_SCRIPT_$(1)))
+	$$(call eco_run,$(1),gds,$$(KLAYOUT) -zz -rd design=$$(DESIGN) -rd build=build/$(1) -r flow/gds.py)
+endif
+
+eco-final-$(1): build/$(1)/6_final.odb
+
+# Hand-off views of the revision, as the base's
+eco-views-$(1): build/$(1)/6_final.odb
+	$$(MAKE) --no-print-directory -f $$(firstword $$(MAKEFILE_LIST)) level-views BUILD_DIR=build/$(1)
+
+# The project's scan and floorplan checks on the revision's final database, with their work in the
+# revision's folder. A revision has no placed stage of its own, so the floorplan check reads the
+# final database.
+eco-own-checks-$(1):
+	@failed=; \
+	BUILD_DIR=build/$(1) CHECKS_DIR=build/$(1)/checks scripts/scan_shift || failed="$$$$failed check-scan-shift"; \
+	BUILD_DIR=build/$(1) CHECKS_DIR=build/$(1)/checks FLOORPLAN_DATABASE=build/$(1)/6_final.odb \
+		scripts/openroad_check check_floorplan 600 || failed="$$$$failed check-floorplan"; \
+	if [ -n "$$$$failed" ]; then echo "$(1) failed:$$$$failed"; exit 1; fi
+
+# Sign-off of the revision: the sign-off command on its configuration and its own checks. The
+# target records what failed in build/LEVEL/signoff.result and goes on, so that make signoff judges
+# every level.
+signoff-$(1): build/$(1)/6_final.odb build/$(1)/1_synth.v build/$(1)/src/design.json eco-views-$(1)
+	@failed=; \
+	$$(SIGNOFF_ONE) signoff run signoff/$(1).toml -j $$(SIGNOFF_JOBS) $$(SIGNOFF_ARGS) || failed="$$$$failed signoff"; \
+	$$(MAKE) --no-print-directory -f $$(firstword $$(MAKEFILE_LIST)) eco-own-checks-$(1) || failed="$$$$failed checks"; \
+	echo "$$$$failed" > build/$(1)/signoff.result
+
+.PHONY: eco-final-$(1) eco-views-$(1) eco-own-checks-$(1) signoff-$(1)
+endef
+
+$(foreach level,$(ECO_LEVELS),$(eval $(call eco_route,$(level))))
+
+eco-final: $(addprefix eco-final-,$(ECO_LEVELS))
+
+.PHONY: eco-final

@@ -17,14 +17,11 @@ write_def $build_dir/6_final.def
 write_verilog $build_dir/6_final.v
 
 # Extracted timing
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build_dir/6_final.spef
 # The report reads the SPEF back for each corner, as sign-off does: timed on the session's own
-# extraction, run 008 read +54.0 ps of setup where the SPEF and sign-off read -32.8 ps.
-foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/6_final.spef
-}
+# extraction, run 008 read +54.0 ps of setup where the SPEF and sign-off read -32.8 ps. With two
+# corners loaded, the port delays count from the register nearest the mean at both, so port hold
+# here can read a few ps better than sign-off's, which loads one corner at a time.
+read_extracted_timing $build_dir/6_final.spef
 report_stage 6_final

@@ -5,9 +5,6 @@
 
 source flow/setup.tcl
 load_stage $build_dir/5_route.odb
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set block [ord::get_db_block]
 
@@ -25,9 +22,7 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 estimate_parasitics -placement
-foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/5_route.spef
-}
+read_extracted_timing $build_dir/5_route.spef
 report_stage 5_3_route_before_repair
 
 # Repair
@@ -36,6 +31,71 @@ report_stage 5_3_route_before_repair
 repair_design -slew_margin 10
 repair_timing -hold -hold_margin 5
 detailed_placement
+
+# Hold on the input ports at the fast corner
+# The ports' delays count from the register nearest the mean clock arrival. Sign-off loads one
+# corner at a time and takes the register nearest that corner's mean. This session loads two and
+# takes the one nearest the mean at both, which at the fast corner was 3.7 ps later than the mean on
+# run 012's final wires (176.4 against 172.8 ps), so the inputs arrived that much later here than at
+# sign-off: the flow read +2.6 ps of hold on scan_in[5] where sign-off read -1.1. Each input's
+# paths keep the margin plus that offset, measured here. The buffer goes at the port, ahead of every
+# load of the port's net, since a buffer at the register would also delay the register's internal
+# paths: in a trial on run 012's routed database, buffers ahead of the request FIFO's D pins took
+# setup from +24.1 to -4.1 ps.
+proc fast_reference_offset {} {
+    set labels [array names ::clock_arrival::chosen clk,*]
+    if {[llength $labels] != 1} { error "route repair: [llength $labels] reference registers for clk" }
+    set pin $::clock_arrival::chosen([lindex $labels 0])
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $times clk fast]} { error "route repair: no fast arrival at [sta::get_full_name $pin]" }
+    set offset [expr {[sta::time_sta_ui [dict get $times clk fast]] - [mean_clock_arrival clk fast]}]
+    puts [format "route repair: reference register %s, %.1f ps from the fast corner's mean" \
+        [sta::get_full_name $pin] $offset]
+    return $offset
+}
+
+proc repair_port_hold {margin} {
+    set block [ord::get_db_block]
+    set target [expr {$margin + max(0.0, [fast_reference_offset])}]
+    set inputs [get_ports {req_* res_credit scan_in[*]}]
+    set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+    set buffers 0
+    for {set round 1} {1} {incr round} {
+        estimate_parasitics -placement
+        foreach corner {slow fast} {
+            read_spef -corner $corner $::build_dir/5_route.spef
+        }
+        set ports {}
+        foreach path [find_timing_paths -from $inputs -path_delay min -corner fast -slack_max $target \
+                -group_path_count 100000 -endpoint_path_count 1] {
+            dict set ports [get_full_name [get_property $path startpoint]] [get_property $path slack]
+        }
+        if {![dict size $ports]} break
+        if {$round > 4} { error "route repair: port hold still under $target ps after 4 rounds at [dict keys $ports]" }
+        puts [format "route repair: port hold round %d, %d ports with paths under %.1f ps" $round [dict size $ports] $target]
+        dict for {name slack} $ports {
+            set bterm [$block findBTerm $name]
+            if {$bterm eq "NULL"} { error "route repair: no port $name" }
+            set net [$bterm getNet]
+            set box [$bterm getBBox]
+            set buffer [odb::dbInst_create $block $master port_hold[incr buffers]]
+            $buffer setLocation [expr {([$box xMin] + [$box xMax] - [$master getWidth]) / 2}] \
+                [expr {([$box yMin] + [$box yMax] - [$master getHeight]) / 2}]
+            $buffer setPlacementStatus PLACED
+            set delayed [odb::dbNet_create $block port_hold${buffers}_net]
+            foreach iterm [$net getITerms] {
+                $iterm disconnect
+                $iterm connect $delayed
+            }
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $delayed
+            puts [format "route repair: %s, %.1f ps, gets port_hold%d" $name $slack $buffers]
+        }
+        detailed_placement
+    }
+    puts "route repair: $buffers port hold buffers"
+}
+repair_port_hold 5
 
 # Nets to route again
 # Every net on a new cell or on a cell that was resized or moved, and, as a precaution, every net

@@ -55,6 +55,19 @@ proc read_constraints {} {
     set_false_path -from $scan_enable
 }
 
+# Extracted parasitics, then the constraints
+# The port delays count from the register nearest the mean clock arrival, which is chosen when the
+# constraints are read, so they come after the parasitics: read on estimates, they took a register
+# 19.5 ps off the fast corner's mean in a trial on run 012's routed database. The SPEF is read once
+# more after them, since output loads that the constraints set are timed wrongly until it is.
+proc read_extracted_timing {spef} {
+    foreach corner {slow fast} { read_spef -corner $corner $spef }
+    set ::clock_tree_built 1
+    read_constraints
+    set_propagated_clock [all_clocks]
+    foreach corner {slow fast} { read_spef -corner $corner $spef }
+}
+
 # Timing summary of a stage
 # Setup at the slow corner and hold at the fast one, with the worst paths and the SLVT share.
 proc report_stage {stage} {

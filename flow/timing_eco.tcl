@@ -6,15 +6,10 @@
 
 source flow/setup.tcl
 load_stage $build_dir/5_3_route_repair.odb
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 estimate_parasitics -placement
-foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/5_3_route_repair.spef
-}
+read_extracted_timing $build_dir/5_3_route_repair.spef
 report_stage 5_4_timing_eco_before
 
 # Places before the swap, to prove that nothing moved

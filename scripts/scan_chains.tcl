@@ -2,7 +2,8 @@
 
 set chain_count 8
 set database $::env(SCAN_DATABASE)
-set work build/checks/scan
+# The shift script names the folder; alone, the scan folder of the project checks.
+set work [expr {[info exists ::env(SCAN_WORK)] ? $::env(SCAN_WORK) : "build/checks/scan"}]
 file mkdir $work
 
 read_db $database
