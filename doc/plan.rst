@@ -284,6 +284,16 @@ macros' typical view (about 22 ps on the 218 ps main read) is already their marg
 slow and fast views. The route repair stage works to a 5 ps hold margin and the threshold-swap stage
 to 5 ps of setup.
 
+Input ports need more than that in the flow. Their delays count from the register nearest the mean
+clock arrival, chosen when the constraints are read. The flow's sessions load the slow and fast
+corners together, and the register nearest the mean at both stood 3.7 ps after the fast corner's
+mean on run 012's final wires, while sign-off loads one corner at a time and counts from that
+corner's own mean; run 012 missed hold on seven input paths by up to 1.1 ps where the flow read
++3.2 ps. Route repair therefore measures that offset on its own wires and keeps every input port's
+paths at 5 ps plus the offset, with a buffer at the port rather than at the register, so that the
+register's internal paths lose no setup. The flow also reads the SPEF before the constraints, since
+on estimated clock wires the chosen register stood 19.5 ps off the fast corner's mean.
+
 ECO provisions
 --------------
 
