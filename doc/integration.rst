@@ -176,10 +176,12 @@ at the chip level, read the block's file with the block's instance as the curren
 and SPEF in OpenSTA at SS, once under each, for both modes, and it fails unless the worst setup slack,
 the worst hold slack and every port's setup and hold slack agree within 1 ps. A missing file or report,
 an unparsed line, or a port that is timed under one file only also fails the check. With
-``VIEW_CORNER=typical`` or ``fast`` it runs at TT or FF. So far it has run only on a clock-tree
-database with estimated parasitics, where the largest difference was 0.07 ps at SS, 0.00 ps at TT and
-0.26 ps at FF. With one input delay raised by 10 ps it failed on that port. It has not yet run on a
-final database.
+``VIEW_CORNER=typical`` or ``fast`` it runs at TT or FF. On run 013's final database of the base it
+passed at SS and at FF, with 365 items timed in each mode: the largest difference was 0.34 ps at SS
+(the hold of ``res_data[5]``) and 0.00 ps at FF, and the worst slacks under the hand-off files were
++25.7 ps of setup at SS and +2.7 ps of hold at FF in ``func``. It was not run at TT on that database,
+nor on the revisions. Earlier, on a clock-tree database with estimated parasitics, it failed on a
+port whose input delay had been raised by 10 ps.
 
 Revisions
 ---------

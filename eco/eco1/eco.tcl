@@ -41,12 +41,17 @@ foreach {even_bit odd_bit} $key {
 }
 set fold [list [xor_tree eco1_fold0 $even] [xor_tree eco1_fold1 $odd]]
 
+# Names of new flops
+# The database stores a bit-select in an instance name with escaped brackets, as synthesis wrote it
+# (selected_data\[49\]$_DFF_P_). Written plainly, the brackets read as a bus index in the SPEF, and
+# sign-off found the 16 nets on the four new flops without parasitics (run 013).
+
 # First member stage, on group 5's gated leaf
 # The gate is open in cycle 5 of every lookup, which is when this stage loads. Each flop joins the
 # leaf of the key flop nearest its fold.
 foreach bit {0 1} {
     set beside [nearest $key_flops {*}[centre [driver [lindex $fold $bit]]]]
-    set first_n($bit) [scan_flop "ecmp_members\[[expr {10 + $bit}]\]\$_DFF_P_" [lindex $fold $bit] eco1_member${bit}_first_n $beside]
+    set first_n($bit) [scan_flop "ecmp_members\\\[[expr {10 + $bit}]\\\]\$_DFF_P_" [lindex $fold $bit] eco1_member${bit}_first_n $beside]
 }
 
 # Second member stage, on the select register's ungated leaf
@@ -56,7 +61,7 @@ lassign [pin_centre $macro {addr_in[0]}] pin_x pin_y
 set beside [nearest [flops_matching {selected_* next_hop_* u_select.*}] $pin_x $pin_y]
 foreach bit {0 1} {
     set member [gate INVx1 eco1_member${bit}_first [dict create A $first_n($bit)] {*}[centre $beside]]
-    set second_n($bit) [scan_flop "next_hop_member\[$bit\]\$_DFF_P_" $member eco1_member${bit}_second_n $beside]
+    set second_n($bit) [scan_flop "next_hop_member\\\[$bit\\\]\$_DFF_P_" $member eco1_member${bit}_second_n $beside]
 }
 
 # Member mux at the macro's address pins
