@@ -6,10 +6,10 @@ power grid up to M9. The chip places it between the parser on its west side and 
 its east side. Requests enter at the middle of the west edge and results leave at the middle of the
 east edge. The ports and their behaviour are specified in the interface document.
 
-The figures below come from run 012, a clean ``make signoff`` of the base design, unless another
-source is named. The block is not signed off yet, because seven input paths miss hold at FF by up to
-1.1 ps; the README lists the open items. The SRAMs have only a typical timing view, and their power is
-taken as 1.8 mW per macro, so every figure that depends on them is marked as an estimate.
+The figures below come from run 013, a clean ``make signoff`` of the base design and its revisions,
+unless another source is named. The base level is signed off; the README gives the state of each
+revision. The SRAMs have only a typical timing view, and their power is taken as 1.8 mW per macro, so
+every figure that depends on them is marked as an estimate.
 
 Outline and pins
 ----------------
@@ -75,13 +75,13 @@ Clock
 -----
 
 ``clk`` drives one tree inside the block, which also clocks the SRAMs' clock pins and one clock gate
-for each route group. Run 012 measured an insertion delay of 331.5 ps at SS to the latest register on
-the extracted parasitics, within the specification's 350 ps, and 68.8 ps of skew over every register
+for each route group. Run 013 measured an insertion delay of 331.9 ps at SS to the latest register on
+the extracted parasitics, within the specification's 350 ps, and 69.3 ps of skew over every register
 and SRAM clock pin (``make check-clock``).
 
 The parser and the action stage balance their own trees to the block's insertion delay, and more
-exactly to the mean register arrival that the port budgets count from. In run 012 that mean was
-276.9 ps at SS, 218.5 ps at TT and 186.7 ps at FF. The generated hand-off constraints of every level
+exactly to the mean register arrival that the port budgets count from. In run 013 that mean was
+276.8 ps at SS, 218.5 ps at TT and 186.6 ps at FF in the base. The generated hand-off constraints of every level
 state it at each corner on that level's
 final database (see Views), and the chip should take the figure from there.
 
@@ -105,8 +105,8 @@ The block has one supply, VDD, and one ground, VSS. Each is 13 straps on M9, 1.6
 from 1.07 to 182.53 um over the full core height at a pitch of 21.6 um. The VSS straps start at
 x = 2.28 um and the VDD straps at x = 5.48 um. The chip's grid must feed all 26 straps.
 
-The specification allows 3% of static IR drop per rail at SS. In run 012 the block used 1.09% on VDD
-(6.87 mV) and 1.00% on VSS (6.32 mV), fed at its M9 straps, at 80.9 mW. These are estimates, since
+The specification allows 3% of static IR drop per rail at SS. In run 013 the base used 1.09% on VDD
+(6.86 mV) and 1.00% on VSS (6.32 mV), fed at its M9 straps, at 80.9 mW. These are estimates, since
 they rest on the SRAM power. That is 36% and 33% of the limit, so the chip's grid may drop 1.91% (12.0 mV) on VDD
 and 2.00% (12.6 mV) on VSS down to the straps, because the two drops add.
 
@@ -118,7 +118,7 @@ Every flip-flop is a muxed scan flip-flop, in eight chains from ``scan_in[k]`` t
 off, so shifting never writes a table. Shift is timed at 100 MHz in the ``shift`` mode. ``scan_en``
 must be 0 in functional operation, and the block must be reset after a scan test before it is used.
 
-In run 012 the 6,200 flops formed chains of 774 to 776. Chain 0 takes the southernmost band of flops
+In run 013 the base's 6,200 flops formed chains of 774 to 776. Chain 0 takes the southernmost band of flops
 and chain 7 the northernmost. The scan flop has only an inverted output, so each stage inverts and a
 chain of odd length returns its pattern inverted. The length and polarity of each chain come from the
 final netlist of each level, and ``make check-scan-shift`` prints them.
@@ -214,5 +214,22 @@ timing against a status read are given in the interface document of each revisio
 are each built on the base database, so either can ship alone. The stacked revision applies ECO 2 to
 the ECO 1 database.
 
-None of the three revisions has been built yet. Their views, chain lengths and sign-off figures will
-come from their own final databases.
+In run 013 each revision was built from its start database by its script and signed off with the
+base's limits and its own frozen table and 300-cell goals (``signoff/LEVEL.toml``):
+
+==========================  ==============  ============  ========================  ===============
+level                       cells added,    flip-flops    scan chain lengths        sign-off
+                            moved
+==========================  ==============  ============  ========================  ===============
+``ironwood_lpm``            (start)         6,200         774 to 776                PASS, release run PASS
+``ironwood_lpm_eco1``       71, 0           6,204         774 to 777 (1 and 6: 777) PASS, release run PASS
+``ironwood_lpm_eco2``       8, 0            6,201         774 to 776 (3: 776)       PASS, release run PASS
+``ironwood_lpm_eco1_eco2``  79, 0 in all    6,205         774 to 777 (1, 6: 777)    PASS, release run still running
+==========================  ==============  ============  ========================  ===============
+
+The new flip-flops are scan flops on existing clock leaves, stitched into the chain of the flop beside
+them, so a revision's chain lengths and polarities differ from the base's: take them from that level's
+netlist (``make check-scan-shift`` with ``BUILD_DIR=build/LEVEL`` prints them). Ports, pins, budgets,
+outline, supply straps and the clock tree's buffers are the same at every level; the mean register
+clock arrival moved by 0.1 ps. Each level's views come from ``make signoff`` (or ``make
+eco-views-LEVEL``) in ``build/LEVEL/views/``, with the level's name in every file name.

@@ -29,3 +29,8 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 012-clean-signoff,route_repair,24.1,0.0,5.7,0,0,4781.8
 012-clean-signoff,final (flow extraction),28.4,0.0,3.2,0,0,4781.8
 012-clean-signoff,signoff,28.4,0.0,-1.1,0,0,4781.8
+013-clean-signoff,final (flow extraction),25.7,0.0,2.7,0,0,4782.1
+013-clean-signoff,signoff,25.7,0.0,2.7,0,0,4782.1
+013-clean-signoff,signoff ironwood_lpm_eco1,25.7,0.0,2.7,0,0,4792.6
+013-clean-signoff,signoff ironwood_lpm_eco2,25.7,0.0,2.8,0,0,4783.0
+013-clean-signoff,signoff ironwood_lpm_eco1_eco2,25.7,0.0,2.7,0,0,4793.6

@@ -8,79 +8,118 @@ status reads arrive in-band on the same stream and share its in-order pipeline.
 
 ![routed block](doc/layout.png)
 
-**Status: not signed off.** ``make signoff`` from an empty build folder builds the routed, filled
-database, the GDS and the hand-off views, and runs the full `signoff` in both modes (`func` and
-`shift`) at SS, TT and FF, then the project's own checks. On run 012 the verdict is SIGNOFF OPEN:
-29 checks pass, and the one that does not (`slack`: seven input paths miss hold at FF by up to
-1.1 ps) stands in `signoff/pending`. The project's own checks all pass. The RTL is frozen at
-commit 8558699 (`doc/plan.rst`, RTL freeze). Two functional ECOs are prepared as patches on the
-frozen design (`eco/`); their scripts on the routed database are not yet part of `make signoff`.
+**Status: all four levels give SIGNOFF PASS in run 013: the base `ironwood_lpm`, ECO 1
+`ironwood_lpm_eco1`, ECO 2 `ironwood_lpm_eco2` and the stacked `ironwood_lpm_eco1_eco2`, each with
+its own checks passing. The release runs (`--release`) of the base, ECO 1 and ECO 2 pass;
+the stacked revision's release run was still running at this commit.** The figures come from commit ea47f02 for the base and f692219 for the
+revisions (`runs/013-clean-signoff.rst`).
 
-The picture shows the routed block of run 012: six group columns with the main and overflow
+`make signoff` builds from an empty folder the routed, filled database, the GDS and the hand-off
+views of the base, then the three ECO revisions on the base's routed database, and runs the full
+`signoff` on each level in both modes (`func` and `shift`) at SS, TT and FF, with the project's own
+checks. The RTL is frozen at commit 8558699 (`doc/plan.rst`, RTL freeze); the two functional ECOs are
+patches on the frozen design and scripts on the routed database (`eco/`). Open items against the
+plan, not the specification, are listed under Open items.
+
+The picture shows the routed block of run 013: six group columns with the main and overflow
 macros of each group facing across their channel, the request and result streams at mid-height
 on the west and east edges, and the next-hop macro in the east band. `doc/clock_tree.png` shows the
 clock tree alone.
 
 ## Targets and results
 
-Figures from run 012: `make signoff NUM_THREADS=8 SIGNOFF_ARGS=--record` on an empty build folder
-from a fresh clone of commit 119a7f1 (RTL of commit 8558699), unless another run is named. SS is the
-slow corner (0.63 V, 100 C) with 5% OCV and the specification's uncertainty. Figures that rest on the
-SRAMs' typical-only timing views or power are estimates.
+Figures of the base level from run 013 (`runs/013-clean-signoff.rst`): `make -j2 signoff
+NUM_THREADS=8` on an empty build folder from a fresh clone of commit ea47f02, whose sign-off step ran
+again in the same folder with `SIGNOFF_ARGS=--record` (nothing was rebuilt), and the `--release` run
+on the same build. SS is the slow corner (0.63 V, 100 C) with 5% OCV and the specification's
+uncertainty. Figures that rest on the SRAMs' typical-only timing views or power are estimates.
 
 | target | specification | measured | source |
 |---|---|---|---|
 | lookup rate | 100% (one per cycle) | 100% | `signoff` bench, workload run |
 | lookup latency | at most 10 cycles | 9 cycles | same run |
-| setup, 941 ps clock | 0 ps at SS | +28.4 ps at SS in func (request FIFO write pointer), +417.8 ps in shift | `signoff` slack |
-| hold | 0 ps at SS, TT and FF | **-1.1 ps at FF** on 7 input-port paths (`scan_in[5]` and `req_data[9]` to west-band registers); +10.1 ps at TT, +25.0 ps at SS | `signoff` slack (open, `signoff/pending`) |
-| max slew, capacitance | 320 ps | 282.5 ps worst pin, no capacitance over | `signoff` electrical |
-| clock slew | 60 ps at TT | 33.5 ps at the registers, 35.7 ps at the macro clock pins, 39.8 ps at the clock gates | `signoff` clocks (registers), `make check-clock` (all) |
-| clock insertion delay | at most 350 ps (plan 300) | 331.5 ps | `make check-clock` on the extracted SPEF |
-| clock skew | at most 80 ps (plan 60) | 68.8 ps over every sink: registers 262.7 to 331.5 ps, macro clock pins 285.5 to 318.8 ps | same |
-| port register skew | within the port budgets | 30.1 ps worst of 642 port registers (at most 47.1 ps) | `signoff` clocks |
-| static IR drop | at most 3% per rail at SS (plan 2.5%) | VDD 1.09% (6.87 mV), VSS 1.00% (6.32 mV) at SS, fed at the M9 pins (estimate: SRAM power) | `signoff` ir |
+| setup, 941 ps clock | 0 ps at SS | +25.7 ps at SS in func (request FIFO write pointer to its entries), +418.1 ps in shift | `signoff` slack |
+| hold | 0 ps at SS, TT and FF | +2.7 ps at FF (select register to the next-hop macro's write data, 50 ps macro hold), +16.5 ps at TT, +26.7 ps at SS; worst input port +4.0 ps at FF (`req_type[0]`, from `scripts/check_handoff_sdc`) | `signoff` slack |
+| max slew, capacitance | 320 ps | 282.6 ps worst pin, no capacitance over | `signoff` electrical |
+| clock slew | 60 ps at TT | 33.0 ps at the registers, 35.7 ps at the macro clock pins, 39.6 ps at the clock gates | `signoff` clocks (registers), `make check-clock` (all) |
+| clock insertion delay | at most 350 ps (plan 300) | 331.9 ps | `make check-clock` on the extracted SPEF |
+| clock skew | at most 80 ps (plan 60) | 69.3 ps over every sink: registers 262.5 to 331.9 ps, macro clock pins 285.3 to 318.9 ps | same |
+| port register skew | within the port budgets | 29.3 ps worst of 642 port registers (at most 47.1 ps) | `signoff` clocks |
+| static IR drop | at most 3% per rail at SS (plan 2.5%) | VDD 1.09% (6.86 mV), VSS 1.00% (6.32 mV) at SS, fed at the M9 pins (estimate: SRAM power) | `signoff` ir |
 | power | none set | 80.9 mW at SS, 62.6 mW of it the macros (estimate: SRAM power) | `signoff` power |
-| routing, DRC, LVS | clean | routing clean; DRC clean in the judged rules on 107 of 532 windows that the deck ran on, 61,469 markers in 16 rules that stock blocks break too not judged; LVS by tracing the GDS metal to the cells' pins (the kit has no LVS deck), macros as black boxes | `signoff` routing, drc, lvs |
-| SLVT share | at most 25% | 2.6% (763 of 29,372 cells) | `make check-cells` |
+| routing, DRC, LVS | clean | routing clean; DRC clean in the judged rules on the 107 of 532 windows that the deck ran on, 61,607 markers in 16 rules that stock blocks break too not judged; LVS by tracing the GDS metal to the cells' pins (the kit has no LVS deck), macros as black boxes | `signoff` routing, drc, lvs |
+| SLVT share | at most 25% | 2.6% (763 of 29,376 cells) | `make check-cells` |
 | outline | 1.5:1 at 45% starting utilisation | 272.268 x 181.440 um core (1.5006:1), die 274.428 x 183.600 um (50,385 um2), 45.0% at the frozen netlist, 47.1% routed | `make check-floorplan`, `make check-cells`, `signoff` goals |
 | scan | full scan, 8 chains within 10% | 6,200 of 6,200 flops in 8 chains of 774 to 776 (0.26%), shifted through | `make check-floorplan`, `make check-scan-shift` |
 | RTL coverage | 90% of lines and branches | 100% and 100% | `signoff` coverage |
 | mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | `signoff` mutants |
-| instances | about 50,000 (estimate) | 24,262 synthesised, 29,372 standard cells routed | `signoff` size, `make check-cells` |
+| planted faults | each caught | 7 of 7 | `signoff` faults |
+| instances | about 50,000 (estimate) | 24,262 synthesised, 29,376 standard cells routed | `signoff` size, `make check-cells` |
 
-Open items, each with its figure, are in `signoff/pending`. The block holds 4,608 routes at most
-(`OVERFLOW_ENTRIES` = 4). The plan gives the size at both values of `OVERFLOW_ENTRIES` and the fill
-that the reference model reaches on random tables.
+The block holds 4,608 routes at most (`OVERFLOW_ENTRIES` = 4). The plan gives the size at both values
+of `OVERFLOW_ENTRIES` and the fill that the reference model reaches on random tables.
+
+### Each level
+
+From run 013's recorded sign-off run of each level (`--record`, which wrote `runs/signoff.csv`), and
+its `--release` run on the same build. Each ECO revision starts from the base's final database (the
+stacked one from ECO 1's), keeps the macro placement, clock tree and power grid (sign-off's `frozen`
+check against the start database), and counts added and moved cells against its goal of 300.
+
+| figure | `ironwood_lpm` | `ironwood_lpm_eco1` | `ironwood_lpm_eco2` | `ironwood_lpm_eco1_eco2` |
+|---|---|---|---|---|
+| sign-off verdict (recorded run) | PASS | PASS | PASS | PASS |
+| release run | PASS | PASS | PASS | running at this commit |
+| setup at SS, func | +25.7 ps | +25.7 ps | +25.7 ps | +25.7 ps |
+| hold at FF | +2.7 ps | +2.7 ps | +2.8 ps | +2.7 ps |
+| hold at TT / SS | +16.5 / +26.7 ps | +16.4 / +26.7 ps | +16.4 / +26.7 ps | +16.4 / +26.7 ps |
+| cells added / moved | start | 71 / 0 | 8 / 0 | 8 / 0 |
+| standard cells, cell area | 29,376 cells, 4,782.1 um2 | 29,447 cells, 4,792.6 um2 | 29,384 cells, 4,783.0 um2 | 29,455 cells, 4,793.6 um2 |
+| flip-flops | 6,200 | 6,204 | 6,201 | 6,205 |
+| wire length | 519,781 um | 520,285 um | 519,997 um | 520,499 um |
+| IR drop VDD at SS (estimate) | 1.09% | 1.09% | 1.09% | 1.09% |
+| power at SS (estimate) | 80.9 mW | 81.0 mW | 80.9 mW | 81.0 mW |
+| mean register clock arrival at SS | 276.8 ps | 276.9 ps | 276.9 ps | 276.8 ps |
+| router violations, DRC | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
+| coverage lines / branches | 100% / 100% | 100% / 100% | 100% / 100% | 100% / 100% |
+| mutants killed (all / control) | 100% / 100% | 100% / 100% | 100% / 100% | 100% / 100% |
+
+The ECO revisions' worst paths are the base's (the request FIFO for setup, the next-hop macro's write
+data for hold); the paths through the new cells read at least +10.7 ps of hold at FF and +328.3 ps
+of setup at SS in the scripts' own reports on the extracted revision (`build/LEVEL/reports/eco.rpt`).
 
 ## How the final database is made
 
 The flow places and routes the frozen netlist, then closes the last violations on the routed
-database with two scripted stages rather than another placement (times of run 012, 8 threads):
+database with two scripted stages rather than another placement (times of run 013, 8 threads):
 
 | stage | time | what it does |
 |---|---|---|
-| synthesis to placement | 3.6 min | synthesis, floorplan and power grid, scan flops, global placement with the chains, repair and legalisation |
-| clock tree | 6.4 min | TritonCTS for the registers and the six gates, balanced; the 13 macro clock pins on branches of their own (`doc/plan.rst`, Clock tree) |
-| global route | 3.9 min | capacity held back on M2 to M4, no overflow; repair on its parasitics (500 hold buffers) |
-| detailed route | 40 min | clean after six iterations |
-| route repair | 45 min | on the extracted wires, 11 new cells for slew and hold; only the touched nets and their neighbours' are routed again, and a net whose pin the router finds no access point for is routed again in a second round |
-| timing ECO | 1.5 min | SLVT twins for the drivers of slew pins and the cells of paths within 5 ps of setup (none were needed in run 012) |
-| fill, GDS, views | 10 min | fill, extraction, GDS, abstract LEF, Liberty and hand-off constraints for each corner in a session of its own |
+| synthesis to placement | 3.8 min | synthesis, floorplan and power grid, scan flops, global placement with the chains, repair and legalisation |
+| clock tree | 6.9 min | TritonCTS for the registers and the six gates, balanced; the 13 macro clock pins on branches of their own (`doc/plan.rst`, Clock tree) |
+| global route | 3.8 min | capacity held back on M2 to M4, no overflow; repair on its parasitics |
+| detailed route | 33 min | clean after the router's iterations |
+| route repair | 40 min | on the extracted wires, read before the constraints: slew and hold repair, then a buffer at each input port whose paths are within 5 ps plus the two-corner offset of hold (`doc/plan.rst`, Timing budgets); only the touched nets and their neighbours' are routed again, and a net whose pin the router finds no access point for is routed again in a second round |
+| timing ECO | 1.6 min | SLVT twins for the drivers of slew pins and the cells of paths within 5 ps of setup (none were needed in run 013) |
+| fill, GDS, views | 8 min | fill, extraction, GDS, abstract LEF, Liberty and hand-off constraints for each corner in a session of its own |
+| ECO revisions | about 30 min each | the ECO script on the routed database (`eco/`), then its GDS and views; one revision at a time, since each detailed route holds about 20 GB |
 
 ## Open items
 
-- Hold at FF misses by 1.1 ps on 7 of 14,891 endpoints, all input-port paths into the west band:
-  the inputs count from the register clock pin at the mean arrival, and these registers are clocked
-  up to 37 ps later. Route repair kept a 5 ps hold margin on the flow's own extraction, but the
-  flow's final report read +3.2 ps where sign-off reads -1.1 ps. The plan's margin of 5 ps of hold
-  at sign-off is therefore not met, and setup keeps +28.4 ps against its 5 ps.
-- The register clock arrivals spread over 68.8 ps once extracted (36 ps on the placement estimate),
-  inside the specification's 80 ps but over the plan's 60 ps; the macros sit inside the registers'
-  window (run 011).
-- The ECO scripts on the routed database, their revisions' sign-off, and release 1.0 are not done
-  (`eco/` holds the RTL, specification and bench patches, which pass their benches, coverage and
-  mutants on each revision).
+- Margins of the plan, not of the specification: hold at FF keeps +2.7 ps on the next-hop macro's
+  write data (an SRAM input with 50 ps of hold, on its typical view) and +4.0 ps on the input
+  `req_type[0]`, under the plan's 5 ps at sign-off; setup keeps +25.7 ps. The register clock
+  arrivals spread over 69.3 ps, inside the specification's 80 ps but over the plan's 60 ps.
+- Run 013 ran in three parts in one build folder (`runs/013-clean-signoff.rst`): the first stopped
+  at the sign-off step on a usage error (`--record` with `--release`), the second found ECO 1's new
+  flops named without escaped brackets and lost ECO 2's route to the out-of-memory killer, and the
+  third, at commit f692219, built and signed off the three revisions. No base stage was redone
+  after the first part. An uninterrupted `make -j2 signoff` of the landed commit has not been run.
+- The DRC deck ran on 107 of the die's 532 windows at each level, and 61,607 to 61,620 markers in 16
+  rules that stock blocks break too are not judged. `lock` reads not applicable in a clone outside the
+  project's folder, as in CI.
+- The hand-off constraints check ran on the base's final database at SS and FF only, not at TT and
+  not on the revisions.
 
 ## Known weaknesses
 
@@ -91,10 +130,15 @@ database with two scripted stages rather than another placement (times of run 01
 - The bench's mutant draws with seeds other than the default each passed (worst 27 of 30 and 19 of
   20), but left survivors in the length masks of groups 2 and 3, where address bits shorter than the
   base length cannot change without changing the bucket.
-- Every detailed route, even of a dozen touched nets in route repair, repeats a full first pass of
-  the router over the block (about 12 minutes on 8 threads), and route repair needs two rounds
-  because of one pin without an access point (run 011), so a clean `make signoff` takes about
-  two and a half hours.
+- Every detailed route, even of a dozen touched nets in route repair or an ECO, repeats the router's
+  full first pass over the block (about 10 minutes on 8 threads) and holds about 20 GB, so the
+  revisions are routed one after another. Route repair needs two rounds because of one pin without an
+  access point (runs 011 to 013).
+- Sign-off loads one corner at a time and the flow two, so the register that the port budgets count
+  from differs between them; route repair allows for the offset that it measures, and the flow's
+  own reports of port hold read up to a few ps better than sign-off's.
+- The ECO scripts' own names for new cells must follow the database's escaping of bit-selects; the
+  shared procedures do not check it (run 013, ECO 1's first sign-off).
 
 ## Using it
 
@@ -108,16 +152,20 @@ checkout on 4 threads the base part took about 10 minutes and the ECO part about
 |---|---|
 | `make synth`, `floorplan`, `global`, `place`, `cts`, `groute`, `route`, `rrepair`, `teco`, `final` | the flow's stages, each saved in `build/ironwood_lpm/` and redone only when the content of its inputs changes |
 | `make views` | the hand-off views in `build/ironwood_lpm/views/`: GDS, abstract LEF, Liberty for SS, TT and FF, netlist, SPEF, and the func and shift constraints for each corner, which stand alone (each written with one corner loaded; `doc/integration.rst`) |
-| `make level-views BUILD_DIR=build/LEVEL` | the same views for an ECO revision's final database |
-| `make signoff` | everything from a clean checkout to GDS and views, then the full `signoff` run and the project's own checks; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make level-views BUILD_DIR=build/LEVEL` | the same views for any level's final database |
+| `make signoff` | everything from a clean checkout: the base to GDS and views, the three ECO revisions on its routed database with their views, then for each level the full `signoff` run and the project's own checks; it fails at the end if any level did. `SIGNOFF_ARGS=--record` renews each level's rows of `runs/signoff.csv`; `make -j2` runs a level's sign-off beside the next revision's routing |
+| `make signoff-LEVEL` | one level's build, sign-off run and own checks (`signoff-ironwood_lpm`, `signoff-ironwood_lpm_eco1`, and so on) |
+| `make eco-final`, `make eco-views-LEVEL`, `make eco-own-checks-LEVEL` | the revisions' final databases from their ECO scripts, one revision's views, and its scan shift and floorplan and scan checks |
 | `make checks` | the project's own checks: four-state simulation, scan shift, floorplan, clock tree (insertion, skew and clock slew at every clock pin), cell mix |
 | `make check-handoff-sdc` | times the final netlist under the project's and the hand-off constraints and fails on any difference over 1 ps |
-| `make eco-src`, `make eco-synth`, `make eco-check` | the ECO revisions' patched copies in `build/LEVEL/src`, their synthesis, and their bench and early sign-off runs |
+| `make eco-src`, `make eco-synth`, `make eco-check` | the ECO revisions' patched copies in `build/LEVEL/src`, their synthesis (which the equivalence and RTL checks of the revision's sign-off prove the routed netlist against), and their bench and early sign-off runs |
 | `make picture`, `make clock-picture` | `doc/layout.png` and `doc/clock_tree.png` from a stage's database (`PICTURE_STAGE`, default `6_final`) |
 
 The project needs these installed tools: `signoff` (the sign-off command, which judges the design),
 Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout and OpenROAD-flow-scripts'
-ASAP7 platform (`$FLOW_HOME`), which provides the cell libraries and the fakeram macros.
+ASAP7 platform (`$FLOW_HOME`), which provides the cell libraries and the fakeram macros, and `patch`
+and `flock` from the operating system. A full `make signoff` needs about 25 GB of memory for each
+detailed route, with a sign-off run beside it.
 
 ## Contents
 
@@ -129,5 +177,6 @@ ASAP7 platform (`$FLOW_HOME`), which provides the cell libraries and the fakeram
 | `constraints/` | the `func` and `shift` mode constraints |
 | `flow/`, `Makefile` | the Tcl flow: synthesis, floorplan, power grid, scan, placement, clock tree, routing, repair on the routed database, finishing and views |
 | `scripts/` | the project's own checks for what the sign-off command does not measure |
-| `signoff/` | the sign-off configuration, the specification's limits and the open items (`pending`) |
+| `signoff/` | the sign-off configurations of the four levels, the specification's limits and the open items (`pending`) |
+| `eco/` | for each ECO, the RTL, bench and specification patches and the script on the routed database, with the shared procedures (`eco_common.tcl`) and the make rules (`eco.mk`) |
 | `runs/` | the run table (`runs.csv`), the sign-off figures (`signoff.csv`, written by `signoff --record`) and a record of each run that decided something |
