@@ -224,7 +224,7 @@ level                       cells added,    flip-flops    scan chain lengths    
 ``ironwood_lpm``            (start)         6,200         774 to 776                PASS, release run PASS
 ``ironwood_lpm_eco1``       71, 0           6,204         774 to 777 (1 and 6: 777) PASS, release run PASS
 ``ironwood_lpm_eco2``       8, 0            6,201         774 to 776 (3: 776)       PASS, release run PASS
-``ironwood_lpm_eco1_eco2``  79, 0 in all    6,205         774 to 777 (1, 6: 777)    PASS, release run still running
+``ironwood_lpm_eco1_eco2``  79, 0 in all    6,205         774 to 777 (1, 6: 777)    PASS, release run PASS
 ==========================  ==============  ============  ========================  ===============
 
 The new flip-flops are scan flops on existing clock leaves, stitched into the chain of the flop beside

@@ -121,7 +121,7 @@ and the release runs that followed::
 
    SIGNOFF PASS ironwood_lpm_eco1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
    SIGNOFF PASS ironwood_lpm_eco2: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
-   (the stacked revision's release run was still running when this record was written)
+   SIGNOFF PASS ironwood_lpm_eco1_eco2: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
 
 =======================================  ==============  ==============  ==============  ==============
 figure                                   base            ECO 1           ECO 2           ECO 1 + 2

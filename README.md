@@ -10,8 +10,7 @@ status reads arrive in-band on the same stream and share its in-order pipeline.
 
 **Status: all four levels give SIGNOFF PASS in run 013: the base `ironwood_lpm`, ECO 1
 `ironwood_lpm_eco1`, ECO 2 `ironwood_lpm_eco2` and the stacked `ironwood_lpm_eco1_eco2`, each with
-its own checks passing. The release runs (`--release`) of the base, ECO 1 and ECO 2 pass;
-the stacked revision's release run was still running at this commit.** The figures come from commit ea47f02 for the base and f692219 for the
+its own checks passing, and each passes again under `--release`. Released as `v1.0`.** The figures come from commit ea47f02 for the base and f692219 for the
 revisions (`runs/013-clean-signoff.rst`).
 
 `make signoff` builds from an empty folder the routed, filled database, the GDS and the hand-off
@@ -69,7 +68,7 @@ check against the start database), and counts added and moved cells against its 
 | figure | `ironwood_lpm` | `ironwood_lpm_eco1` | `ironwood_lpm_eco2` | `ironwood_lpm_eco1_eco2` |
 |---|---|---|---|---|
 | sign-off verdict (recorded run) | PASS | PASS | PASS | PASS |
-| release run | PASS | PASS | PASS | running at this commit |
+| release run | PASS | PASS | PASS | PASS |
 | setup at SS, func | +25.7 ps | +25.7 ps | +25.7 ps | +25.7 ps |
 | hold at FF | +2.7 ps | +2.7 ps | +2.8 ps | +2.7 ps |
 | hold at TT / SS | +16.5 / +26.7 ps | +16.4 / +26.7 ps | +16.4 / +26.7 ps | +16.4 / +26.7 ps |
@@ -87,6 +86,22 @@ check against the start database), and counts added and moved cells against its 
 The ECO revisions' worst paths are the base's (the request FIFO for setup, the next-hop macro's write
 data for hold); the paths through the new cells read at least +10.7 ps of hold at FF and +328.3 ps
 of setup at SS in the scripts' own reports on the extracted revision (`build/LEVEL/reports/eco.rpt`).
+
+## Release 1.0
+
+Tag `v1.0`. Signed off, each by SIGNOFF PASS in run 013 and again under `--release` on the same
+build: the base `ironwood_lpm` (commit ea47f02) and the revisions `ironwood_lpm_eco1`,
+`ironwood_lpm_eco2` and `ironwood_lpm_eco1_eco2` (commit f692219, whose only change against ea47f02
+in what builds them is ECO 1's flop names). The figures above and in `runs/013-clean-signoff.rst`
+come from that run; `runs/signoff.csv` holds each level's recorded figures. Hand-off views of every
+level come from `make signoff` in `build/LEVEL/views/` (`doc/integration.rst`).
+
+Open, with its figure and cause: hold at FF keeps +2.7 ps on the next-hop macro's write data and
++4.0 ps on `req_type[0]`, under the plan's 5 ps margin (the SRAM's typical-only view and its 50 ps
+hold; the two-corner offset of the port budgets, `doc/plan.rst`); the register clock spread is 69.3 ps
+against the plan's 60 (the gated and free branches as TritonCTS balances them); the DRC deck judged
+107 of 532 windows; run 013 was made in three parts, and an uninterrupted `make signoff` of the tagged
+commit has not been run. Each ECO revision awaits its approval (`doc/integration.rst`, Revisions).
 
 ## How the final database is made
 
