@@ -11,6 +11,16 @@ PYTHON      ?= $(or $(PYTHON_EXE),python3)
 export BUILD_DIR NUM_THREADS
 export TMPDIR ?= /tmp
 
+# Level
+# The build folder's name, which the flow reads for the settings of the speed grade
+# ironwood_lpm_fast. It is assigned rather than defaulted, so that a sub-make for another folder
+# does not inherit the caller's level from the environment.
+LEVEL = $(notdir $(BUILD_DIR))
+export LEVEL
+FAST := ironwood_lpm_fast
+FAST_DIR := build/$(FAST)
+FUNC_SDC := $(if $(filter $(FAST),$(LEVEL)),constraints/func_fast.sdc,constraints/func.sdc)
+
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export RTL_FILES
 
@@ -20,7 +30,7 @@ KLAYOUT  := klayout
 STAMPS   := $(BUILD_DIR)/stamps
 LOGS     := $(BUILD_DIR)/logs
 
-COMMON := flow/config.tcl flow/setup.tcl constraints/func.sdc
+COMMON := flow/config.tcl flow/setup.tcl $(FUNC_SDC)
 
 .PHONY: all synth floorplan global place cts groute route rrepair teco final ci early clean FORCE
 all: final
@@ -84,9 +94,11 @@ $(BUILD_DIR)/5_1_global_route.odb: $(STAMPS)/groute
 groute: $(BUILD_DIR)/5_1_global_route.odb
 
 # Detailed routing
+# A detailed route holds about 20 GB, so the levels take turns at it under make -j.
+ROUTE_ONE := flock build/.route.lock
 $(eval $(call stamp,route,$(BUILD_DIR)/5_1_global_route.odb flow/route.tcl $(COMMON)))
 $(BUILD_DIR)/5_route.odb: $(STAMPS)/route
-	$(call run,route,$(OPENROAD) flow/route.tcl)
+	$(call run,route,$(ROUTE_ONE) $(OPENROAD) flow/route.tcl)
 route: $(BUILD_DIR)/5_route.odb
 
 # Repair on the routed database
@@ -94,7 +106,7 @@ route: $(BUILD_DIR)/5_route.odb
 $(eval $(call stamp,rrepair,$(BUILD_DIR)/5_route.odb flow/net_names.tcl flow/route_extract.tcl flow/route_repair.tcl $(COMMON)))
 $(BUILD_DIR)/5_3_route_repair.odb: $(STAMPS)/rrepair
 	$(call run,route_extract,$(OPENROAD) flow/route_extract.tcl)
-	$(call run,route_repair,$(OPENROAD) flow/route_repair.tcl)
+	$(call run,route_repair,$(ROUTE_ONE) $(OPENROAD) flow/route_repair.tcl)
 rrepair: $(BUILD_DIR)/5_3_route_repair.odb
 
 # Setup and slew ECO by threshold swap, which changes no wire
@@ -136,8 +148,6 @@ include eco/eco.mk
 # Each Liberty corner, and each mode's constraints at each corner, are written in a session of
 # their own. The level is the build folder's name, so an ECO revision's views come from
 # make level-views BUILD_DIR=build/LEVEL once its final database exists.
-LEVEL ?= $(notdir $(BUILD_DIR))
-export LEVEL
 VIEWS := $(BUILD_DIR)/views
 views: $(BUILD_DIR)/6_final.odb
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) level-views
@@ -177,7 +187,7 @@ SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= $(NUM_THREADS)
 # One sign-off run at a time under make -j, since each renews its own rows of runs/signoff.csv
 SIGNOFF_ONE := flock build/.signoff.lock
-LEVELS := $(DESIGN) $(ECO_LEVELS)
+LEVELS := $(DESIGN) $(ECO_LEVELS) $(FAST)
 
 signoff-$(DESIGN): final views
 	@failed=; \
@@ -194,14 +204,38 @@ signoff: $(addprefix signoff-,$(LEVELS))
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
+# Speed grade
+# ironwood_lpm_fast is the frozen netlist built at 833 ps in its own folder by the same stage rules.
+# make fast-TARGET runs any target there, for example fast-groute, fast-final, fast-views or
+# fast-checks. Its sign-off runs the command on its configuration and the own checks on its build.
+fast-%:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $* BUILD_DIR=$(FAST_DIR) CHECKS_DIR=$(FAST_DIR)/checks
+
+signoff-$(FAST):
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) final views BUILD_DIR=$(FAST_DIR)
+	@failed=; \
+	$(SIGNOFF_ONE) signoff run signoff/$(FAST).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) checks BUILD_DIR=$(FAST_DIR) CHECKS_DIR=$(FAST_DIR)/checks \
+		|| failed="$$failed checks"; \
+	echo "$$failed" > $(FAST_DIR)/signoff.result
+
+# Early sign-off of the speed grade on its synthesised netlist, for CI
+fast-early-check:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) synth BUILD_DIR=$(FAST_DIR)
+	signoff run signoff/$(FAST).toml -j $(NUM_THREADS) --early $(FAST_DIR)/1_synth.v --out $(FAST_DIR)/early
+
+.PHONY: signoff-$(FAST) fast-early-check
+
 # Test command
 # The RTL checks of the sign-off command, then the flow through global placement with its checks,
-# then each ECO revision's bench and early sign-off run on its patched copy.
+# then each ECO revision's bench and early sign-off run on its patched copy, and the speed grade's
+# early sign-off run on its synthesised netlist.
 check:
 	signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 	$(MAKE) --no-print-directory ci
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory eco-check
+	$(MAKE) --no-print-directory fast-early-check
 
 .PHONY: views signoff signoff-$(DESIGN) check
 

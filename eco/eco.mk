@@ -156,7 +156,7 @@ $(call eco_stamp,$(1),eco,$$(ECO_START_$(1)) $$(ECO_START_$(1):.odb=.spef) $$(EC
 
 ifneq ($(abspath $(BUILD_DIR)),$(abspath build/$(1)))
 build/$(1)/6_final.odb: build/$(1)/stamps/eco | $$(ECO_AFTER_$(1))
-	$$(call eco_run,$(1),eco,ECO_START=$$(ECO_START_$(1)) BUILD_DIR=build/$(1) $$(OPENROAD) $$(ECO_SCRIPT_$(1)))
+	$$(call eco_run,$(1),eco,ECO_START=$$(ECO_START_$(1)) BUILD_DIR=build/$(1) $$(ROUTE_ONE) $$(OPENROAD) $$(ECO_SCRIPT_$(1)))
 	$$(call eco_run,$(1),gds,$$(KLAYOUT) -zz -rd design=$$(DESIGN) -rd build=build/$(1) -r flow/gds.py)
 endif
 

@@ -11,6 +11,10 @@ set threads [expr {[info exists ::env(NUM_THREADS)] ? $::env(NUM_THREADS) : 4}]
 # which keeps it well under the specification's share. The clock gate is the kit's RVT ICG.
 set vt_main L
 set vt_all {L R SL}
+set vt_synth $vt_main
+
+# Synthesis delay target (ps)
+set synth_delay 941
 
 # Cell libraries by corner
 proc cell_libs {corner {flavours {}}} {
@@ -81,3 +85,12 @@ set clock_buffer BUFx12_ASAP7_75t_SL
 set clock_wire_layer M5
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}
+
+# Speed grade
+# ironwood_lpm_fast builds the frozen netlist at 833 ps in its own folder. The level is the build
+# folder's name unless LEVEL names it. Only the settings below differ from the base grade.
+set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : [file tail $build_dir]}]
+if {$level eq "ironwood_lpm_fast"} {
+    set sdc_func constraints/func_fast.sdc
+    set synth_delay 833
+}

@@ -35,8 +35,8 @@ opt
 # Logic
 setundef -zero
 set liberty_args {}
-foreach lib [cell_libs SS $vt_main] { lappend liberty_args -liberty $lib }
-abc -D 941 {*}$liberty_args {*}$dont_use_args
+foreach lib [cell_libs SS $vt_synth] { lappend liberty_args -liberty $lib }
+abc -D $synth_delay {*}$liberty_args {*}$dont_use_args
 splitnets
 opt_clean -purge
 hilomap -hicell {*}$tie_hi -locell {*}$tie_lo
