@@ -241,8 +241,9 @@ check:
 
 # README picture of the latest stage
 PICTURE_STAGE ?= 6_final
+PICTURE_NAME = $(if $(filter $(FAST),$(LEVEL)),layout_fast,layout)
 picture:
-	PICTURE_DATABASE=$(BUILD_DIR)/$(PICTURE_STAGE).odb PICTURE_FILE=doc/layout.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
+	PICTURE_DATABASE=$(BUILD_DIR)/$(PICTURE_STAGE).odb PICTURE_FILE=doc/$(PICTURE_NAME).png QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
 .PHONY: picture
 
 # Clock tree picture of the same stage

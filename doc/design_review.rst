@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed before any design work by readers who had only the requirements and the plan.
 They worked concrete cases through it and reported the faults that they could show. The plan was fixed
-before the RTL was written. A second reading of the plan later added cases R2-1 and R2-2. Bench runs
-are named by their plusargs.
+before the RTL was written. A second reading of the plan later added cases R2-1 and R2-2, and the
+review of the speed grade's budgets (plan, Speed grade) added S-1 to S-4. Bench runs are named by
+their plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -108,3 +109,32 @@ are named by their plusargs.
      - Each ECO is built and signed off on the base database alone; a separately named revision
        stacks both.
      - ECO revisions (not built yet)
+   * - S-1
+     - The speed grade's budget table left out the issue decision that feeds back to the request
+       FIFO's write enables, which was the worst path of run 013: ``head[7]`` through 15 levels of
+       LVT logic to an AND4 with 10 loads and a BUFx3 with 28, 830.6 ps of data, about -82 ps at
+       833 ps.
+     - high
+     - The path is a class of its own in the speed grade's budget and in the path-class report
+       (``make path-classes``), and its gain is planned from repair and threshold swaps.
+     - path-class reports of the speed grade's runs (run 014); sign-off ``slack`` of
+       ``ironwood_lpm_fast``
+   * - S-2
+     - The six clock-gate enables are decoded from the request FIFO head in the same cycle. Their
+       110 ps of gating slack at 941 ps would shrink to about 2 ps at 833 ps.
+     - medium
+     - They are a class of their own in the budget and the path-class report, judged at every stage.
+     - path-class reports of run 014; sign-off ``slack`` (gating) of ``ironwood_lpm_fast``
+   * - S-3
+     - Scaling the port budgets with the period would shorten the credit return's 470 ps, whose wire
+       from the action stage's far side does not get shorter at a faster clock.
+     - medium
+     - Every port budget keeps its absolute value at 833 ps, which the locked limits state, so the
+       block keeps 457 ps inside for a request input and 363 ps for the credit.
+     - sign-off ``sdc`` and ``slack`` of ``ironwood_lpm_fast``
+   * - S-4
+     - Static IR drop at 833 ps was planned with the 1.8 mW per macro of 941 ps, but macro power
+       scales with the clock, to 2.03 mW.
+     - medium
+     - The speed grade's limits take 2.03 mW per macro.
+     - sign-off ``ir`` of ``ironwood_lpm_fast``
