@@ -73,7 +73,9 @@ are named by their plusargs.
      - medium (high for the first ECO)
      - Two stages of two flip-flops, the second on the select stage's ungated leaf, and the mux enabled
        only for lookups. Group 5 keeps all 32 address bits in its key pipe.
-     - the first ECO's bench run and equivalence proof (not built yet)
+     - bench ``test=race,ecmp`` on the first ECO's patched copy; ``equiv`` and ``rtl`` in that
+       revision's sign-off in run 013, which proved the routed database equal to the patched RTL's
+       synthesis with ``scan_en`` at 0
    * - DR-9
      - IR drop was judged at the typical corner (0.70 V) with a 2.5% budget, while the requirement is
        at the slow corner, where the same current reads about 3.1%.
@@ -107,4 +109,6 @@ are named by their plusargs.
      - medium
      - Each ECO is built and signed off on the base database alone; a separately named revision
        stacks both.
-     - ECO revisions (not built yet)
+     - sign-off of the three revisions in run 013, each SIGNOFF PASS with ``--record`` and again
+       with ``--release``: ``ironwood_lpm_eco1`` and ``ironwood_lpm_eco2`` on the base's final
+       database, ``ironwood_lpm_eco1_eco2`` on the first ECO's
