@@ -167,13 +167,15 @@ eco-views-$(1): build/$(1)/6_final.odb
 	$$(MAKE) --no-print-directory -f $$(firstword $$(MAKEFILE_LIST)) level-views BUILD_DIR=build/$(1)
 
 # The project's scan and floorplan checks on the revision's final database, with their work in the
-# revision's folder. A revision has no placed stage of its own, so the floorplan check reads the
-# final database.
+# revision's folder, and its supply grid against the start database. A revision has no placed stage
+# of its own, so the floorplan check reads the final database.
 eco-own-checks-$(1):
 	@failed=; \
 	BUILD_DIR=build/$(1) CHECKS_DIR=build/$(1)/checks scripts/scan_shift || failed="$$$$failed check-scan-shift"; \
 	BUILD_DIR=build/$(1) CHECKS_DIR=build/$(1)/checks FLOORPLAN_DATABASE=build/$(1)/6_final.odb \
 		scripts/openroad_check check_floorplan 600 || failed="$$$$failed check-floorplan"; \
+	BUILD_DIR=build/$(1) CHECKS_DIR=build/$(1)/checks SUPPLY_START=$$(ECO_START_$(1)) SUPPLY_DATABASE=build/$(1)/6_final.odb \
+		scripts/openroad_check check_supply_frozen 600 || failed="$$$$failed check-supply-frozen"; \
 	if [ -n "$$$$failed" ]; then echo "$(1) failed:$$$$failed"; exit 1; fi
 
 # Sign-off of the revision: the sign-off command on its configuration and its own checks. The

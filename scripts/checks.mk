@@ -3,7 +3,7 @@
 # a dependency would rebuild the next one from it, so a missing stage simply fails the check.
 
 OWN_CHECKS := check-four-state check-scan-shift check-floorplan check-clock check-cells
-.PHONY: checks $(OWN_CHECKS)
+.PHONY: checks $(OWN_CHECKS) check-supply-frozen
 
 check-four-state:
 	scripts/four_state_sim
@@ -19,6 +19,10 @@ check-clock:
 
 check-cells:
 	scripts/openroad_check check_cells 300
+
+# The supply grid as the floorplan built it, against the final database
+check-supply-frozen:
+	SUPPLY_START=$(BUILD_DIR)/2_floorplan.odb SUPPLY_DATABASE=$(BUILD_DIR)/6_final.odb scripts/openroad_check check_supply_frozen 600
 
 # Every check runs, and the target fails if any of them did.
 checks:

@@ -90,6 +90,8 @@ reason = "asynchronous reset input, synchronised by two registers in reset_sync"
 # placement covers the macros, and with them every cell of the start, so an ECO script must place
 # its new cells around locked ones. The grid's rails and its M5 to M7 straps share their layers with
 # signal wires that an ECO reroutes, so only the layers above the signal routing are compared here.
+# The project's supply check (make eco-own-checks-LEVEL) compares every VDD and VSS shape and via of
+# the start with the revision's, on every layer.
 [frozen]
 start = "build/ironwood_lpm_eco1/6_final.odb"
 keep = ["placement", "clock_tree", "ports", "pins", "pin_order", "outline"]

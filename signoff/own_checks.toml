@@ -101,3 +101,11 @@ command = "make check-clock"
 says = "failed: macro clock slew"
 needs = ["build/ironwood_lpm/4_cts.odb", "build/ironwood_lpm/5_route.odb", "build/ironwood_lpm/6_final.odb",
          "build/ironwood_lpm/6_final.spef"]
+
+# One VDD strap on M5 of the final database moves 36 nm east, off the grid that the floorplan built.
+[[fault]]
+name = "supply_strap_moved"
+build = '''echo 'read_db build/ironwood_lpm/6_final.odb; foreach wire [[[ord::get_db_block] findNet VDD] getSWires] { foreach box [$wire getWires] { if {![info exists strap] && ![$box isVia] && [[$box getTechLayer] getName] eq "M5"} { set strap $box; set swire $wire } } }; set layer [$strap getTechLayer]; lassign [list [$strap xMin] [$strap yMin] [$strap xMax] [$strap yMax] [$strap getWireShapeType] [$strap getDirection]] x1 y1 x2 y2 shape direction; odb::dbSBox_destroy $strap; odb::dbSBox_create $swire $layer [expr {$x1 + 36}] $y1 [expr {$x2 + 36}] $y2 $shape $direction; write_db build/ironwood_lpm/6_final.odb' | openroad -no_init -exit /dev/stdin'''
+command = "make check-supply-frozen"
+says = "is missing from the revision"
+needs = ["build/ironwood_lpm/2_floorplan.odb", "build/ironwood_lpm/6_final.odb"]

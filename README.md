@@ -64,6 +64,9 @@ From run 013's recorded sign-off run of each level (`--record`, which wrote `run
 its `--release` run on the same build. Each ECO revision starts from the base's final database (the
 stacked one from ECO 1's), keeps the macro placement, clock tree and power grid (sign-off's `frozen`
 check against the start database), and counts added and moved cells against its goal of 300.
+That check compares the grid from V7 to M9 only, because the rails and the M5 to M7 straps share
+their layers with rerouted signal wires. The project's supply check in `make eco-own-checks-LEVEL`
+compares the rest. It was added after run 013 and has not yet run on the revisions.
 
 | figure | `ironwood_lpm` | `ironwood_lpm_eco1` | `ironwood_lpm_eco2` | `ironwood_lpm_eco1_eco2` |
 |---|---|---|---|---|
@@ -170,7 +173,7 @@ checkout on 4 threads the base part took about 10 minutes and the ECO part about
 | `make level-views BUILD_DIR=build/LEVEL` | the same views for any level's final database |
 | `make signoff` | everything from a clean checkout: the base to GDS and views, the three ECO revisions on its routed database with their views, then for each level the full `signoff` run and the project's own checks; it fails at the end if any level did. `SIGNOFF_ARGS=--record` renews each level's rows of `runs/signoff.csv`; `make -j2` runs a level's sign-off beside the next revision's routing |
 | `make signoff-LEVEL` | one level's build, sign-off run and own checks (`signoff-ironwood_lpm`, `signoff-ironwood_lpm_eco1`, and so on) |
-| `make eco-final`, `make eco-views-LEVEL`, `make eco-own-checks-LEVEL` | the revisions' final databases from their ECO scripts, one revision's views, and its scan shift and floorplan and scan checks |
+| `make eco-final`, `make eco-views-LEVEL`, `make eco-own-checks-LEVEL` | the revisions' final databases from their ECO scripts, one revision's views, and its scan shift, its floorplan and scan checks, and the supply check, which compares every VDD and VSS shape and via of the start database with the revision's |
 | `make checks` | the project's own checks: four-state simulation, scan shift, floorplan, clock tree (insertion, skew and clock slew at every clock pin), cell mix |
 | `make check-handoff-sdc` | times the final netlist under the project's and the hand-off constraints and fails on any difference over 1 ps |
 | `make eco-src`, `make eco-synth`, `make eco-check` | the ECO revisions' patched copies in `build/LEVEL/src`, their synthesis (which the equivalence and RTL checks of the revision's sign-off prove the routed netlist against), and their bench and early sign-off runs |
