@@ -50,9 +50,11 @@ set status [catch {
     }
     figure start $start
     figure database $database
+
     lassign [supply_shapes $start] dbu before
     lassign [supply_shapes $database] revision_dbu after
     if {$dbu != $revision_dbu} { error "the start has $dbu database units per micron and the revision $revision_dbu" }
+
     foreach net {VDD VSS} {
         if {![dict exists $before $net] || [dict size [dict get $before $net]] == 0} { error "no $net shapes in $start" }
     }
