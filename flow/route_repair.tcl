@@ -143,6 +143,69 @@ foreach net [$block getNets] {
         dict set touched [$net getName] $net
     }
 }
+
+# Kept wires cut on their own pins
+# A net whose kept wire ends on one of its own pins at a gcell line is routed again as well. The
+# router cuts wires at the edges of its work areas, which lie on gcell lines, and its first pass
+# over the kept wires stops with DRT-1231 when such a cut lies on the pin beyond its last access
+# point (u_result_fifo.entries[12][8]/SE at x = 191.520 um, the end of its M2 bar, in runs 011
+# to 013).
+if {$reroute_cut_pin_wires} {
+    set grid [$block getGCellGrid]
+    set lines_x {}
+    foreach x [$grid getGridX] { dict set lines_x $x 1 }
+    set lines_y {}
+    foreach y [$grid getGridY] { dict set lines_y $y 1 }
+    set walker [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set piece [odb::dbWirePathShape]
+    set cut 0
+    foreach net [$block getNets] {
+        if {[dict exists $touched [$net getName]] || [$net getWire] eq "NULL"} continue
+        set ends {}
+        $walker begin [$net getWire]
+        while {[$walker getNextPath $path]} {
+            while {[$walker getNextShape $piece]} {
+                set shape [$piece cget -shape]
+                if {[$shape isVia]} continue
+                set box [$shape getBox]
+                set layer [[$shape getTechLayer] getName]
+                if {[$box dx] > [$box dy]} {
+                    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+                    foreach x [list [$box xMin] [$box xMax]] {
+                        if {[dict exists $lines_x $x]} { lappend ends [list $layer $x $y] }
+                    }
+                } else {
+                    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+                    foreach y [list [$box yMin] [$box yMax]] {
+                        if {[dict exists $lines_y $y]} { lappend ends [list $layer $x $y] }
+                    }
+                }
+            }
+        }
+        if {![llength $ends]} continue
+        set hit ""
+        foreach iterm [$net getITerms] {
+            foreach pin_shape [$iterm getGeometries] {
+                lassign $pin_shape pin_layer rect
+                foreach end $ends {
+                    lassign $end layer x y
+                    if {$layer eq [$pin_layer getName] && [$rect xMin] <= $x && $x <= [$rect xMax]
+                            && [$rect yMin] <= $y && $y <= [$rect yMax]} {
+                        set hit [format "%s at %.3f %.3f um on %s" [$iterm getName] \
+                            [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $layer]
+                    }
+                }
+            }
+        }
+        if {$hit eq ""} continue
+        dict set touched [$net getName] $net
+        incr cut
+        puts "route repair: [$net getName] is cut on $hit"
+    }
+    puts "route repair: $cut kept nets cut on their own pins"
+}
+
 puts "route repair: $added new cells, [llength $changed] new or moved, $neighbours beside them, [dict size $touched] nets to route again"
 foreach net [dict values $touched] {
     set wire [$net getWire]
