@@ -205,6 +205,17 @@ check:
 
 .PHONY: views signoff signoff-$(DESIGN) check
 
+# Worst setup path of each path class at SS
+# Any stage's database, with its SPEF where the flow wrote one; PATH_SDC takes other constraints.
+PATH_STAGE ?= 6_final
+PATH_SDC ?= constraints/func.sdc
+PATH_SPEF ?= $(wildcard $(BUILD_DIR)/$(PATH_STAGE).spef)
+PATH_REPORT := $(BUILD_DIR)/reports/path_classes_$(PATH_STAGE).rpt
+path-classes:
+	$(call run,path_classes_$(PATH_STAGE),PATH_DATABASE=$(BUILD_DIR)/$(PATH_STAGE).odb PATH_SPEF=$(PATH_SPEF) PATH_SDC=$(PATH_SDC) PATH_REPORT=$(PATH_REPORT) $(OPENROAD) flow/path_classes.tcl)
+	@sed -n '1,/^other /p' $(PATH_REPORT)
+.PHONY: path-classes
+
 # README picture of the latest stage
 PICTURE_STAGE ?= 6_final
 picture:

@@ -174,6 +174,7 @@ checkout on 4 threads the base part took about 10 minutes and the ECO part about
 | `make checks` | the project's own checks: four-state simulation, scan shift, floorplan, clock tree (insertion, skew and clock slew at every clock pin), cell mix |
 | `make check-handoff-sdc` | times the final netlist under the project's and the hand-off constraints and fails on any difference over 1 ps |
 | `make eco-src`, `make eco-synth`, `make eco-check` | the ECO revisions' patched copies in `build/LEVEL/src`, their synthesis (which the equivalence and RTL checks of the revision's sign-off prove the routed netlist against), and their bench and early sign-off runs |
+| `make path-classes` | the worst setup path at SS of each path class of the pipeline (`flow/path_classes.tcl`), and of the paths in no class, from a stage's database (`PATH_STAGE`, default `6_final`, with the stage's SPEF where the flow wrote one) under `PATH_SDC` (default `constraints/func.sdc`), in `build/ironwood_lpm/reports/path_classes_STAGE.rpt` |
 | `make picture`, `make clock-picture` | `doc/layout.png` and `doc/clock_tree.png` from a stage's database (`PICTURE_STAGE`, default `6_final`) |
 
 The project needs these installed tools: `signoff` (the sign-off command, which judges the design),
