@@ -125,13 +125,16 @@ foreach {class definition} $path_classes {
 }
 
 # Worst path of a query
-# Returns its slack, start and end objects, cell count and data path delay, read at once because
-# the next search frees the path. The data path runs from the launching clock pin to the endpoint.
+# Returns its slack, start and end objects, cell count and data path delay. The path is read before
+# anything else is timed, since the next search frees it. The data path runs from the launching
+# clock pin, the pin after the startpoint on the path, to the endpoint.
 proc worst_path {from to} {
     set path_ends [find_timing_paths -path_delay max -scenes slow -sort_by_slack -group_path_count 1 \
         {*}[expr {[llength $from] ? [list -from $from] : {}}] -to $to]
     if {![llength $path_ends]} { return {} }
     set path_end [lindex $path_ends 0]
+    set slack [get_property $path_end slack]
+    set arrival [sta::time_sta_ui [$path_end data_arrival_time]]
     set start [get_property $path_end startpoint]
     set end [get_property $path_end endpoint]
     set start_object [expr {[$start is_top_level_port] ? $start : [$start instance]}]
@@ -144,9 +147,14 @@ proc worst_path {from to} {
             dict set cells $cell 1
         }
     }
-    set delay [sta::time_sta_ui [expr {[$path_end data_arrival_time] - [$path_end source_clk_latency]}]]
-    return [list slack [get_property $path_end slack] start $start_object end $end \
-        depth [dict size $cells] delay $delay]
+    set clock_pin ""
+    if {![$start is_top_level_port]} {
+        set path_pins [[$path_end path] pins]
+        set clock_pin [lindex $path_pins [expr {[lsearch -exact $path_pins $start] + 1}]]
+    }
+    set launch [expr {$clock_pin eq "" ? 0.0 : [get_property $clock_pin arrival_max_rise]}]
+    return [list slack $slack start $start_object end $end depth [dict size $cells] \
+        delay [expr {$arrival - $launch}]]
 }
 
 # Worst path of each class
