@@ -6,10 +6,10 @@
 # ends at its D pin. A class with no start list takes every startpoint. The end lists must not
 # overlap, since the paths left over are judged against them.
 # Synthesis names a flop after the net that it drives, so several registers carry a neighbour's
-# name: the head register's key bits (data 8 to 43) are g_group[0].u_group.issue_key, the write
-# buffer is g_group[0]'s u_main.write_data and u_overflow.write_data, the group register of cycle 4
-# is split over u_entry.entry, u_entry.key, u_entry.check and choice_*, and the main best of
-# cycle 3 is main_good with the hit bits in main_match3.
+# name. The head register's key bits (data 8 to 43) are g_group[0].u_group.issue_key, and the write
+# buffer is g_group[0]'s u_main.write_data and u_overflow.write_data. A group's registers of cycle 4
+# (overflow row, key and main best) are u_entry.entry, u_entry.key, u_entry.check and choice_*, and
+# its main best of cycle 3 is main_good with the hit bits in main_match3.
 set path_classes {
     issue_to_fifo {
         from {head[*] head_valid g_group[0].u_group.issue_key[*] u_request_decoder.* init_busy
