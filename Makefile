@@ -242,7 +242,7 @@ check:
 # Worst setup path of each path class at SS
 # Any stage's database, with its SPEF where the flow wrote one; PATH_SDC takes other constraints.
 PATH_STAGE ?= 6_final
-PATH_SDC ?= constraints/func.sdc
+PATH_SDC ?= $(FUNC_SDC)
 PATH_SPEF ?= $(wildcard $(BUILD_DIR)/$(PATH_STAGE).spef)
 PATH_REPORT := $(BUILD_DIR)/reports/path_classes_$(PATH_STAGE).rpt
 path-classes:

@@ -233,3 +233,32 @@ netlist (``make check-scan-shift`` with ``BUILD_DIR=build/LEVEL`` prints them). 
 outline, supply straps and the clock tree's buffers are the same at every level; the mean register
 clock arrival moved by 0.1 ps. Each level's views come from ``make signoff`` (or ``make
 eco-views-LEVEL``) in ``build/LEVEL/views/``, with the level's name in every file name.
+
+Speed grade
+-----------
+
+``ironwood_lpm_fast`` is the same block for an 833 ps clock (1.2 GHz). Its outline, pins, power
+straps, ports and behaviour at the ports are those of the base, and its views come from ``make
+fast-views`` in ``build/ironwood_lpm_fast/views/`` with the level's name in every file name. The
+chip can place either grade in the same hole.
+
+The port budgets keep their values in picoseconds, counted from the mean register arrival as in the
+base, so the neighbours' paths and the wires between the blocks need no change:
+
+=================================  =========================  ==================================
+port                               func (833 ps)              shift (10 ns)
+=================================  =========================  ==================================
+``req_valid``, ``req_type``,       input, 376 ps max, 0 min   input, 470 ps max, 0 min
+``req_data``
+``req_ready``                      output, 423 ps max, 0 min  output, 423 ps max, 0 min
+``res_valid``, ``res_data``        output, 423 ps max, 0 min  output, 423 ps max, 0 min
+``res_credit``                     input, 470 ps max, 0 min   input, 470 ps max, 0 min
+``scan_in``                        input, 376 ps max, 0 min   input, 4000 ps max, 0 min
+``scan_out``                       output, 423 ps max, 0 min  output, 4000 ps max, 0 min
+``rst_n``                          416 ps max to the first    470 ps max, as the base
+                                   synchroniser stage
+=================================  =========================  ==================================
+
+A request input then keeps 457 ps of the period inside the block and the credit 363 ps, so the
+parser and the action stage must hold their own sides of these paths to the same times as for the
+base grade.

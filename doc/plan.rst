@@ -380,3 +380,76 @@ run                      what it checks
 The scan safety of the SRAM contents (R2-1 in the review table) cannot be seen at the ports, because
 the tables can only be read after the reset that clears them. The project's scan shift simulation
 therefore watches every macro's chip enable on the netlist while it shifts.
+
+Speed grade
+-----------
+
+``ironwood_lpm_fast`` is the frozen design built for an 833 ps clock (1.2 GHz). One lookup a cycle
+then carries 1.2 G lookups/s, enough for 32 ports of 25G at minimum-size frames (1,190 Mpps). It is
+a level of its own, built by the same stage rules in ``build/ironwood_lpm_fast`` from the same RTL,
+with the base's outline, pins, power grid and floorplan. The flow reads the level from the build
+folder's name, and ``flow/config.tcl`` holds the few settings in which it differs from the base
+grade, under Speed grade. The released levels are built and signed off exactly as before.
+
+Its functional constraints (``constraints/func_fast.sdc``) differ from the base's only in the
+period and in the bound on ``rst_n``, which stays half a period. The port budgets keep their
+absolute values, because the parser's and the action stage's own paths and the wires between the
+blocks take as long at any clock (S-3 in the review table). A request input therefore keeps
+833 - 376 = 457 ps inside the block, the credit 363 ps and an output 410 ps. The scan ports keep
+their budgets in both modes, and shift stays at 10 ns. The macros' power for the IR-drop limit
+scales with the clock, from 1.8 to 2.03 mW (S-4).
+
+Paths by class
+~~~~~~~~~~~~~~
+
+The table gives the worst setup slack at SS of each class of path on the base's routed database,
+rebuilt from the released flow (run 013's scripts, whose sign-off read +25.7 ps on the worst path),
+with its extracted parasitics, at 941 ps and under the speed grade's constraints at 833 ps. The
+gain is what the class must win back to keep the plan's 5 ps margin at 833 ps. ``make
+path-classes`` writes the same table for any stage's database.
+
+=================================================  ========  ========  ========  =====  ========
+class                                              941 ps    833 ps    gain      cells  data
+=================================================  ========  ========  ========  =====  ========
+issue decision to the request FIFO write enables   +24.1     -83.9     89        15     833 ps
+clock-gate enables (gating check)                  +111.9    +3.9      1         6      495 ps
+decoder to the key registers                       +49.9     -58.1     63        12     718 ps
+key to main address                                +258.3    +150.3    none      7      577 ps
+main read to main best                             +205.8    +97.8     none      8      635 ps
+overflow compare to candidate                      +56.4     -51.6     57        14     799 ps
+candidate to select                                +102.7    -5.3      10        13     765 ps
+select to next-hop address                         +631.9    +523.9    none      2      186 ps
+next-hop read to result                            +508.2    +400.2    none      2      364 ps
+write-data broadcast to the macros                 +253.6    +145.6    none      5      570 ps
+other paths (worst: the 32-bit lookup counter)     +32.7     -75.3     80        14     839 ps
+=================================================  ========  ========  ========  =====  ========
+
+Every class that must gain is a chain of 12 to 15 LVT gates between flip-flops a few microns apart
+or in the west band, and none of them crosses the die or touches a macro. The worst of them
+(S-1) starts at ``head[7]``, decides whether the head beat issues, and then fans out through an AND4
+with 10 loads at 152 ps of slew and a BUFx3 with 28 loads to the 462 write-enable multiplexers of the
+request FIFO. The clock-gate enables (S-2) are decoded from the same head, and the gates are
+clocked from their own small tree about 200 ps before the registers, so the gating check keeps only
+what the period keeps. The macro paths and the broadcast trees keep more than 95 ps.
+
+Settings of the speed grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The gain has to come from the gates' threshold and drive and from the fan-out trees, not from the
+floorplan:
+
+- Synthesis maps for delay at 833 ps (``abc -D 833``). ABC gave the byte-identical netlist at every
+  target we tried from 941 down to 150 ps, and also with the SLVT cells offered beside LVT, so its
+  delay model does not bind at this size and the speed grade builds the frozen netlist itself.
+  Equivalence to the frozen RTL is then the base's proof, which sign-off repeats on the routed
+  netlist.
+- The repair stages are the base's: ``repair_timing`` may take SLVT twins on the setup paths, and
+  the timing ECO on the routed database swaps every cell of a path within 5 ps of setup. On the
+  first build of the speed grade (run 014) the repair closed every class by the clock tree and global
+  route with 2.8% SLVT cells, against the specification's 25%.
+- Placement density stays at 0.60. The block routes at about 47% with no global-route overflow,
+  and every class that must gain lies in a small area.
+- No macro or broadcast tree moves. The write data keeps 146 ps and the key-to-address path 150 ps
+  at 833 ps, and the macro clock branches are placed as in the base.
+- No useful skew is used. The clock tree is the base's, built by the same script for the new
+  period.

@@ -80,6 +80,8 @@ if {![regexp {^([0-9])_} [file tail $database] -> stage_number]} {
 # Databases from the clock tree on are timed on the propagated clock, as the later stages time them.
 load_stage $database
 if {$spef ne ""} {
+    source flow/net_names.tcl
+    rename_nets_apart [ord::get_db_block]
     read_extracted_timing $spef
     set parasitics $spef
 } else {
