@@ -453,3 +453,13 @@ floorplan:
   at 833 ps, and the macro clock branches are placed as in the base.
 - No useful skew is used. The clock tree is the base's, built by the same script for the new
   period.
+- Route repair also routes again every kept net whose wire the first route cut on one of the net's
+  own pins at a gcell line. Every base build since run 011 stopped its route repair once with
+  DRT-1231 on ``u_result_fifo.entries[12][8]``, pin SE, and routed the whole block a second time.
+  The pin has the same 31 access points before and after routing, and nothing in the placement or
+  the grid covers them. The first route had cut the scan-enable wire between two collinear SE bars
+  at x = 191.520 um, a gcell line and an edge of the router's first work areas, 27 nm past the
+  bar's last access point. An incremental route starts its work areas from the kept wires' ends, so
+  the area east of that line finds a wire end on the pin and no access point, and stops. Padding or
+  moving cells would only move such a cut to another flop, so the speed grade removes the condition
+  where it arises. The base keeps its released script, with the setting off.
