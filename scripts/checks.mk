@@ -2,7 +2,7 @@
 # The targets have no dependencies on the flow's stages. A fault's copy damages a built stage, and
 # a dependency would rebuild the next one from it, so a missing stage simply fails the check.
 
-OWN_CHECKS := check-four-state check-scan-shift check-floorplan check-clock check-cells
+OWN_CHECKS := check-four-state check-scan-shift check-floorplan check-clock check-cells check-supply-frozen
 .PHONY: checks $(OWN_CHECKS) check-supply-frozen
 
 check-four-state:
