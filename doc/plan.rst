@@ -402,26 +402,27 @@ scales with the clock, from 1.8 to 2.03 mW (S-4).
 Paths by class
 ~~~~~~~~~~~~~~
 
-The table gives the worst setup slack at SS of each class of path on the base's routed database,
-rebuilt from the released flow (run 013's scripts, whose sign-off read +25.7 ps on the worst path),
-with its extracted parasitics, at 941 ps and under the speed grade's constraints at 833 ps. The
-gain is what the class must win back to keep the plan's 5 ps margin at 833 ps. ``make
-path-classes`` writes the same table for any stage's database.
+The table gives the worst setup slack at SS of each class of path on the base's final database,
+rebuilt from the released commit, which repeats run 013 figure for figure (+25.7 ps of setup, 29,376
+cells), with its extracted parasitics, at 941 ps and under the speed grade's constraints at 833 ps.
+Every slack moves by exactly 108 ps, since the port delays keep their values. The gain is what the
+class must win back to keep the plan's 5 ps margin at 833 ps. ``make path-classes`` writes the same
+table for any stage's database.
 
 =================================================  ========  ========  ========  =====  ========
 class                                              941 ps    833 ps    gain      cells  data
 =================================================  ========  ========  ========  =====  ========
-issue decision to the request FIFO write enables   +24.1     -83.9     89        15     833 ps
-clock-gate enables (gating check)                  +111.9    +3.9      1         6      495 ps
-decoder to the key registers                       +49.9     -58.1     63        12     718 ps
-key to main address                                +258.3    +150.3    none      7      577 ps
-main read to main best                             +205.8    +97.8     none      8      635 ps
-overflow compare to candidate                      +56.4     -51.6     57        14     799 ps
-candidate to select                                +102.7    -5.3      10        13     765 ps
-select to next-hop address                         +631.9    +523.9    none      2      186 ps
-next-hop read to result                            +508.2    +400.2    none      2      364 ps
-write-data broadcast to the macros                 +253.6    +145.6    none      5      570 ps
-other paths (worst: the 32-bit lookup counter)     +32.7     -75.3     80        14     839 ps
+issue decision to the request FIFO write enables   +25.7     -82.3     88        15     831 ps
+clock-gate enables (gating check)                  +112.4    +4.4      1         6      494 ps
+decoder to the key registers                       +50.0     -58.0     63        12     717 ps
+key to main address                                +260.4    +152.4    none      7      575 ps
+main read to main best                             +205.6    +97.6     none      8      634 ps
+overflow compare to candidate                      +71.2     -36.8     42        13     785 ps
+candidate to select                                +106.7    -1.3      7         13     762 ps
+select to next-hop address                         +632.4    +524.4    none      2      185 ps
+next-hop read to result                            +508.6    +400.6    none      2      365 ps
+write-data broadcast to the macros                 +266.3    +158.3    none      4      553 ps
+other paths (worst: the 32-bit lookup counter)     +35.7     -72.3     78        14     838 ps
 =================================================  ========  ========  ========  =====  ========
 
 Every class that must gain is a chain of 12 to 15 LVT gates between flip-flops a few microns apart
@@ -430,7 +431,8 @@ or in the west band, and none of them crosses the die or touches a macro. The wo
 with 10 loads at 152 ps of slew and a BUFx3 with 28 loads to the 462 write-enable multiplexers of the
 request FIFO. The clock-gate enables (S-2) are decoded from the same head, and the gates are
 clocked from their own small tree about 200 ps before the registers, so the gating check keeps only
-what the period keeps. The macro paths and the broadcast trees keep more than 95 ps.
+what the period keeps. The macro paths and the broadcast trees keep more than 95 ps. The lookup
+counter's 32-bit carry belongs to no class of the pipeline and leads the other paths.
 
 Settings of the speed grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -449,7 +451,7 @@ floorplan:
   route with 2.8% SLVT cells, against the specification's 25%.
 - Placement density stays at 0.60. The block routes at about 47% with no global-route overflow,
   and every class that must gain lies in a small area.
-- No macro or broadcast tree moves. The write data keeps 146 ps and the key-to-address path 150 ps
+- No macro or broadcast tree moves. The write data keeps 158 ps and the key-to-address path 152 ps
   at 833 ps, and the macro clock branches are placed as in the base.
 - No useful skew is used. The clock tree is the base's, built by the same script for the new
   period.

@@ -34,3 +34,8 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 013-clean-signoff,signoff ironwood_lpm_eco1,25.7,0.0,2.7,0,0,4792.6
 013-clean-signoff,signoff ironwood_lpm_eco2,25.7,0.0,2.8,0,0,4783.0
 013-clean-signoff,signoff ironwood_lpm_eco1_eco2,25.7,0.0,2.7,0,0,4793.6
+014-speed-grade,base rebuild at 36ce27c final (flow extraction),25.7,0.0,2.7,0,0,4782.1
+014-speed-grade,place (833 ps),-3.5,-14.0,8.1,,,4522.4
+014-speed-grade,cts (833 ps),3.2,0.0,10.0,,,4749.4
+014-speed-grade,global_route (833 ps),6.0,0.0,10.0,0,,4765.9
+014-speed-grade,route (833 ps),13.7,0.0,-6.6,0,0,4765.9

@@ -8,15 +8,17 @@ status reads arrive in-band on the same stream and share its in-order pipeline.
 
 ![routed block](doc/layout.png)
 
-**Status: all four levels give SIGNOFF PASS in run 013: the base `ironwood_lpm`, ECO 1
-`ironwood_lpm_eco1`, ECO 2 `ironwood_lpm_eco2` and the stacked `ironwood_lpm_eco1_eco2`, each with
-its own checks passing, and each passes again under `--release`. Released as `v1.0`.** The figures come from commit ea47f02 for the base and f692219 for the
-revisions (`runs/013-clean-signoff.rst`).
+**Status: release 1.0 (commit 36ce27c) signs off the base `ironwood_lpm` and its revisions
+`ironwood_lpm_eco1`, `ironwood_lpm_eco2` and `ironwood_lpm_eco1_eco2` at 941 ps, each SIGNOFF PASS in
+run 013 and again under `--release`.** Their figures come from commit ea47f02 for the base and
+f692219 for the revisions (`runs/013-clean-signoff.rst`). The speed grade `ironwood_lpm_fast`, the
+same frozen design at 833 ps (1.2 GHz), is new in this tree: @@FAST_STATUS@@ Release 1.1, one clean
+`make signoff` of all five levels at one commit, has not been run (Releases).
 
 `make signoff` builds from an empty folder the routed, filled database, the GDS and the hand-off
-views of the base, then the three ECO revisions on the base's routed database, and runs the full
-`signoff` on each level in both modes (`func` and `shift`) at SS, TT and FF, with the project's own
-checks. The RTL is frozen at commit 8558699 (`doc/plan.rst`, RTL freeze); the two functional ECOs are
+views of the base, the three ECO revisions on the base's routed database and the speed grade in a
+folder of its own, and runs the full `signoff` on each level in both modes (`func` and `shift`) at
+SS, TT and FF, with the project's own checks. The RTL is frozen at commit 8558699 (`doc/plan.rst`, RTL freeze); the two functional ECOs are
 patches on the frozen design and scripts on the routed database (`eco/`). Open items against the
 plan, not the specification, are listed under Open items.
 
@@ -60,51 +62,65 @@ of `OVERFLOW_ENTRIES` and the fill that the reference model reaches on random ta
 
 ### Each level
 
-From run 013's recorded sign-off run of each level (`--record`, which wrote `runs/signoff.csv`), and
-its `--release` run on the same build. Each ECO revision starts from the base's final database (the
-stacked one from ECO 1's), keeps the macro placement, clock tree and power grid (sign-off's `frozen`
-check against the start database), and counts added and moved cells against its goal of 300.
-That check compares the grid from V7 to M9 only, because the rails and the M5 to M7 straps share
-their layers with rerouted signal wires. The project's supply check in `make eco-own-checks-LEVEL`
-compares the rest. It was added after run 013 and has not yet run on the revisions.
+The released levels' figures come from run 013's recorded sign-off run of each level (`--record`,
+which wrote their rows of `runs/signoff.csv`) and its `--release` run on the same build. The speed
+grade's come from run 014 (`runs/014-speed-grade.rst`), its first build, @@FAST_SOURCE@@ Each ECO
+revision starts from the base's final database (the stacked one from ECO 1's), keeps the macro
+placement, clock tree and power grid (sign-off's `frozen` check against the start database), and
+counts added and moved cells against its goal of 300. That check compares the grid from V7 to M9
+only, because the rails and the M5 to M7 straps share their layers with rerouted signal wires. The
+project's supply check in `make eco-own-checks-LEVEL` compares the rest. It was added after run 013
+and has run on the base's final database (a rebuild of the released commit), not yet on the
+revisions.
 
-| figure | `ironwood_lpm` | `ironwood_lpm_eco1` | `ironwood_lpm_eco2` | `ironwood_lpm_eco1_eco2` |
-|---|---|---|---|---|
-| sign-off verdict (recorded run) | PASS | PASS | PASS | PASS |
-| release run | PASS | PASS | PASS | PASS |
-| setup at SS, func | +25.7 ps | +25.7 ps | +25.7 ps | +25.7 ps |
-| hold at FF | +2.7 ps | +2.7 ps | +2.8 ps | +2.7 ps |
-| hold at TT / SS | +16.5 / +26.7 ps | +16.4 / +26.7 ps | +16.4 / +26.7 ps | +16.4 / +26.7 ps |
-| cells added / moved | start | 71 / 0 | 8 / 0 | 8 / 0 |
-| standard cells, cell area | 29,376 cells, 4,782.1 um2 | 29,447 cells, 4,792.6 um2 | 29,384 cells, 4,783.0 um2 | 29,455 cells, 4,793.6 um2 |
-| flip-flops | 6,200 | 6,204 | 6,201 | 6,205 |
-| wire length | 519,781 um | 520,285 um | 519,997 um | 520,499 um |
-| IR drop VDD at SS (estimate) | 1.09% | 1.09% | 1.09% | 1.09% |
-| power at SS (estimate) | 80.9 mW | 81.0 mW | 80.9 mW | 81.0 mW |
-| mean register clock arrival at SS | 276.8 ps | 276.9 ps | 276.9 ps | 276.8 ps |
-| router violations, DRC | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
-| coverage lines / branches | 100% / 100% | 100% / 100% | 100% / 100% | 100% / 100% |
-| mutants killed (all / control) | 100% / 100% | 100% / 100% | 100% / 100% | 100% / 100% |
+| figure | `ironwood_lpm` | `ironwood_lpm_eco1` | `ironwood_lpm_eco2` | `ironwood_lpm_eco1_eco2` | `ironwood_lpm_fast` |
+|---|---|---|---|---|---|
+| clock | 941 ps | 941 ps | 941 ps | 941 ps | 833 ps |
+| sign-off verdict | PASS | PASS | PASS | PASS | @@F_VERDICT@@ |
+| release run | PASS | PASS | PASS | PASS | not run |
+| setup at SS, func | +25.7 ps | +25.7 ps | +25.7 ps | +25.7 ps | @@F_SETUP@@ |
+| hold at FF | +2.7 ps | +2.7 ps | +2.8 ps | +2.7 ps | @@F_HOLD@@ |
+| hold at TT / SS | +16.5 / +26.7 ps | +16.4 / +26.7 ps | +16.4 / +26.7 ps | +16.4 / +26.7 ps | @@F_HOLD2@@ |
+| cells added / moved | start | 71 / 0 | 8 / 0 | 8 / 0 | own build |
+| standard cells, cell area | 29,376 cells, 4,782.1 um2 | 29,447 cells, 4,792.6 um2 | 29,384 cells, 4,783.0 um2 | 29,455 cells, 4,793.6 um2 | @@F_CELLS@@ |
+| SLVT share (limit 25%) | 2.6% | not measured | not measured | not measured | @@F_SLVT@@ |
+| flip-flops | 6,200 | 6,204 | 6,201 | 6,205 | 6,200 |
+| wire length | 519,781 um | 520,285 um | 519,997 um | 520,499 um | @@F_WIRE@@ |
+| clock insertion, skew (limits 350, 80 ps) | 331.9, 69.3 ps | not measured (tree frozen) | not measured (tree frozen) | not measured (tree frozen) | @@F_CLOCK@@ |
+| IR drop VDD at SS (estimate) | 1.09% | 1.09% | 1.09% | 1.09% | @@F_IR@@ |
+| power at SS (estimate) | 80.9 mW | 81.0 mW | 80.9 mW | 81.0 mW | @@F_POWER@@ |
+| mean register clock arrival at SS | 276.8 ps | 276.9 ps | 276.9 ps | 276.8 ps | @@F_MEAN@@ |
+| router violations, DRC | 0, 0 | 0, 0 | 0, 0 | 0, 0 | @@F_DRC@@ |
+| coverage lines / branches | 100% / 100% | 100% / 100% | 100% / 100% | 100% / 100% | the base's RTL and bench |
+| mutants killed (all / control) | 100% / 100% | 100% / 100% | 100% / 100% | 100% / 100% | the base's RTL and bench |
 
 The ECO revisions' worst paths are the base's (the request FIFO for setup, the next-hop macro's write
 data for hold); the paths through the new cells read at least +10.7 ps of hold at FF and +328.3 ps
 of setup at SS in the scripts' own reports on the extracted revision (`build/LEVEL/reports/eco.rpt`).
 
-## Release 1.0
+## Releases
 
-Tag `v1.0`. Signed off, each by SIGNOFF PASS in run 013 and again under `--release` on the same
-build: the base `ironwood_lpm` (commit ea47f02) and the revisions `ironwood_lpm_eco1`,
-`ironwood_lpm_eco2` and `ironwood_lpm_eco1_eco2` (commit f692219, whose only change against ea47f02
-in what builds them is ECO 1's flop names). The figures above and in `runs/013-clean-signoff.rst`
-come from that run; `runs/signoff.csv` holds each level's recorded figures. Hand-off views of every
-level come from `make signoff` in `build/LEVEL/views/` (`doc/integration.rst`).
+Tags are not carried by a clone, so each release is named by its commit.
 
-Open, with its figure and cause: hold at FF keeps +2.7 ps on the next-hop macro's write data and
-+4.0 ps on `req_type[0]`, under the plan's 5 ps margin (the SRAM's typical-only view and its 50 ps
-hold; the two-corner offset of the port budgets, `doc/plan.rst`); the register clock spread is 69.3 ps
-against the plan's 60 (the gated and free branches as TritonCTS balances them); the DRC deck judged
-107 of 532 windows; run 013 was made in three parts, and an uninterrupted `make signoff` of the tagged
-commit has not been run. Each ECO revision awaits its approval (`doc/integration.rst`, Revisions).
+Release 1.0 is commit 36ce27c (tagged `v1.0` where the project's own repository keeps tags). Signed
+off, each by SIGNOFF PASS in run 013 and again under `--release` on the same build: the base
+`ironwood_lpm` (commit ea47f02) and the revisions `ironwood_lpm_eco1`, `ironwood_lpm_eco2` and
+`ironwood_lpm_eco1_eco2` (commit f692219, whose only change against ea47f02 in what builds them is
+ECO 1's flop names). The figures above and in `runs/013-clean-signoff.rst` come from that run;
+`runs/signoff.csv` holds each level's recorded figures. Hand-off views of every level come from
+`make signoff` in `build/LEVEL/views/` (`doc/integration.rst`). Open at 1.0, with its figure and
+cause: hold at FF keeps +2.7 ps on the next-hop macro's write data and +4.0 ps on `req_type[0]`,
+under the plan's 5 ps margin (the SRAM's typical-only view and its 50 ps hold; the two-corner offset
+of the port budgets, `doc/plan.rst`); the register clock spread is 69.3 ps against the plan's 60
+(the gated and free branches as TritonCTS balances them); the DRC deck judged 107 of 532 windows; run
+013 was made in three parts. A later clean `make -j2 signoff NUM_THREADS=8` of 36ce27c, from an empty
+folder in a fresh clone, gave SIGNOFF PASS for the base and ECO 1 with exactly these figures, but was stopped during ECO
+2's sign-off, so ECO 2 and the stacked revision have not been seen to pass from one clean run. Each
+ECO revision awaits its approval (`doc/integration.rst`, Revisions).
+
+Release 1.1 is to add the speed grade `ironwood_lpm_fast`, with the five levels signed off by one
+`make signoff` from an empty build folder in a fresh clone at one commit, then `signoff run
+--release` for each level. It has not been made: @@REL11@@
 
 ## How the final database is made
 
@@ -122,12 +138,19 @@ database with two scripted stages rather than another placement (times of run 01
 | fill, GDS, views | 8 min | fill, extraction, GDS, abstract LEF, Liberty and hand-off constraints for each corner in a session of its own |
 | ECO revisions | about 30 min each | the ECO script on the routed database (`eco/`), then its GDS and views; one revision at a time, since each detailed route holds about 20 GB |
 
+The speed grade runs the same stages in `build/ironwood_lpm_fast` under its own constraints
+(`doc/plan.rst`, Speed grade). Its route repair also routes again every kept net that the first route
+cut on its own pin at a gcell line, the cause of the DRT-1231 stop that made the base's route repair
+route the block twice. Detailed routes take turns under a lock, so that `make -j2 signoff` can build
+the speed grade beside the base.
+
 ## Open items
 
 - Margins of the plan, not of the specification: hold at FF keeps +2.7 ps on the next-hop macro's
   write data (an SRAM input with 50 ps of hold, on its typical view) and +4.0 ps on the input
   `req_type[0]`, under the plan's 5 ps at sign-off; setup keeps +25.7 ps. The register clock
   arrivals spread over 69.3 ps, inside the specification's 80 ps but over the plan's 60 ps.
+- The speed grade: @@OPEN_FAST@@
 - Run 013 ran in three parts in one build folder (`runs/013-clean-signoff.rst`): the first stopped
   at the sign-off step on a usage error (`--record` with `--release`), the second found ECO 1's new
   flops named without escaped brackets and lost ECO 2's route to the out-of-memory killer, and the
@@ -150,8 +173,10 @@ database with two scripted stages rather than another placement (times of run 01
   base length cannot change without changing the bucket.
 - Every detailed route, even of a dozen touched nets in route repair or an ECO, repeats the router's
   full first pass over the block (about 10 minutes on 8 threads) and holds about 20 GB, so the
-  revisions are routed one after another. Route repair needs two rounds because of one pin without an
-  access point (runs 011 to 013).
+  levels are routed one after another. The base's route repair needs two rounds because the first
+  route cut a scan-enable wire on a flop's SE pin at a work-area edge (runs 011 to 014); the speed
+  grade routes such nets again beforehand, while the base and the ECO scripts keep their released
+  scripts and retry loops.
 - Sign-off loads one corner at a time and the flow two, so the register that the port budgets count
   from differs between them; route repair allows for the offset that it measures, and the flow's
   own reports of port hold read up to a few ps better than sign-off's.
@@ -163,8 +188,8 @@ database with two scripted stages rather than another placement (times of run 01
 The test command is `make check`, which CI runs through `.ci/run`: the sign-off tool's lock, design,
 bench, coverage and mutant checks on the RTL, the flow through global placement, the early sign-off
 run on that database, the floorplan and scan check, and each ECO revision's lock, design and bench
-checks on its patched copy with an early sign-off run on its synthesised netlist. On a clean
-checkout on 4 threads the base part took about 10 minutes and the ECO part about 6.
+checks on its patched copy with an early sign-off run on its synthesised netlist, and the speed
+grade's early sign-off run on its synthesised netlist. @@CI_TIME@@
 
 | target | what it builds |
 |---|---|
@@ -172,12 +197,13 @@ checkout on 4 threads the base part took about 10 minutes and the ECO part about
 | `make views` | the hand-off views in `build/ironwood_lpm/views/`: GDS, abstract LEF, Liberty for SS, TT and FF, netlist, SPEF, and the func and shift constraints for each corner, which stand alone (each written with one corner loaded; `doc/integration.rst`) |
 | `make level-views BUILD_DIR=build/LEVEL` | the same views for any level's final database |
 | `make signoff` | everything from a clean checkout: the base to GDS and views, the three ECO revisions on its routed database with their views, then for each level the full `signoff` run and the project's own checks; it fails at the end if any level did. `SIGNOFF_ARGS=--record` renews each level's rows of `runs/signoff.csv`; `make -j2` runs a level's sign-off beside the next revision's routing |
-| `make signoff-LEVEL` | one level's build, sign-off run and own checks (`signoff-ironwood_lpm`, `signoff-ironwood_lpm_eco1`, and so on) |
+| `make signoff-LEVEL` | one level's build, sign-off run and own checks (`signoff-ironwood_lpm`, `signoff-ironwood_lpm_eco1`, `signoff-ironwood_lpm_fast`, and so on) |
+| `make fast-TARGET` | any target for the speed grade in `build/ironwood_lpm_fast`, for example `fast-groute`, `fast-final`, `fast-views`, `fast-checks`, `fast-path-classes` or `fast-picture` (`doc/layout_fast.png`) |
 | `make eco-final`, `make eco-views-LEVEL`, `make eco-own-checks-LEVEL` | the revisions' final databases from their ECO scripts, one revision's views, and its scan shift, its floorplan and scan checks, and the supply check, which compares every VDD and VSS shape and via of the start database with the revision's |
-| `make checks` | the project's own checks: four-state simulation, scan shift, floorplan, clock tree (insertion, skew and clock slew at every clock pin), cell mix |
+| `make checks` | the project's own checks: four-state simulation, scan shift, floorplan, clock tree (insertion, skew and clock slew at every clock pin), cell mix, and the supply grid of the final database against the floorplan's |
 | `make check-handoff-sdc` | times the final netlist under the project's and the hand-off constraints and fails on any difference over 1 ps |
 | `make eco-src`, `make eco-synth`, `make eco-check` | the ECO revisions' patched copies in `build/LEVEL/src`, their synthesis (which the equivalence and RTL checks of the revision's sign-off prove the routed netlist against), and their bench and early sign-off runs |
-| `make path-classes` | the worst setup path at SS of each path class of the pipeline (`flow/path_classes.tcl`), and of the paths in no class, from a stage's database (`PATH_STAGE`, default `6_final`, with the stage's SPEF where the flow wrote one) under `PATH_SDC` (default `constraints/func.sdc`), in `build/ironwood_lpm/reports/path_classes_STAGE.rpt` |
+| `make path-classes` | the worst setup path at SS of each path class of the pipeline (`flow/path_classes.tcl`), and of the paths in no class, from a stage's database (`PATH_STAGE`, default `6_final`, with the stage's SPEF where the flow wrote one) under `PATH_SDC` (default: the level's functional constraints), in `BUILD_DIR/reports/path_classes_STAGE.rpt` |
 | `make picture`, `make clock-picture` | `doc/layout.png` and `doc/clock_tree.png` from a stage's database (`PICTURE_STAGE`, default `6_final`) |
 
 The project needs these installed tools: `signoff` (the sign-off command, which judges the design),
@@ -193,9 +219,10 @@ detailed route, with a sign-off run beside it.
 | `doc/` | the plan (`plan.rst`), the interface specification (`interface.rst`), the design review table and integration notes |
 | `rtl/`, `sim/` | the RTL, one module per file, and behavioural models of the three SRAM macros |
 | `model/`, `tb/`, `tests/cases/` | the Python reference model, the self-checking bench and the vectors that the model generates for it |
-| `constraints/` | the `func` and `shift` mode constraints |
+| `constraints/` | the `func` and `shift` mode constraints, and the speed grade's `func` constraints (`func_fast.sdc`) |
 | `flow/`, `Makefile` | the Tcl flow: synthesis, floorplan, power grid, scan, placement, clock tree, routing, repair on the routed database, finishing and views |
 | `scripts/` | the project's own checks for what the sign-off command does not measure |
-| `signoff/` | the sign-off configurations of the four levels, the specification's limits and the open items (`pending`) |
+| `signoff/` | the sign-off configurations of the five levels and the specification's limits |
+| `tb/pending` | the open items, one list for every level (the bench beside it is locked) |
 | `eco/` | for each ECO, the RTL, bench and specification patches and the script on the routed database, with the shared procedures (`eco_common.tcl`) and the make rules (`eco.mk`) |
 | `runs/` | the run table (`runs.csv`), the sign-off figures (`signoff.csv`, written by `signoff --record`) and a record of each run that decided something |
