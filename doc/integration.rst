@@ -262,3 +262,11 @@ port                               func (833 ps)              shift (10 ns)
 A request input then keeps 457 ps of the period inside the block and the credit 363 ps, so the
 parser and the action stage must hold their own sides of these paths to the same times as for the
 base grade.
+
+In run 014, the speed grade's first build, the clock reached its latest sink 317.9 ps after the
+``clk`` pin at SS on the extracted wires, with 48.4 ps of skew over every register, gate and SRAM
+clock pin (``make fast-checks``). The mean register arrival that the port budgets count from was
+270.2 ps at SS, 215.0 ps at TT and 184.8 ps at FF, 6.6 ps earlier at SS than the base's, so a chip
+that carries both grades takes the figure of the grade it places from that grade's hand-off
+constraints. The sign-off command put the grade's power at 91.0 mW at SS on the bench's workload at 833 ps, 70.4 mW of it the 13 macros at 2.03 mW each, with a static drop of 1.34% on VDD and 1.44% on VSS at the M9 straps; these are estimates, since they rest on the SRAM power, and the chip's grid may drop the rest of the 3% down to the straps. That build is not a release: the clock slew at two of the clock gates is
+still over its limit (README, Open items), and its views have not been written.

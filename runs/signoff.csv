@@ -59,3 +59,18 @@ ironwood_lpm_eco2,setup_slack_ns,0.02568
 ironwood_lpm_eco2,synth_cells,24356
 ironwood_lpm_eco2,timed_endpoints,29981
 ironwood_lpm_eco2,wire_length_um,519997
+ironwood_lpm_fast,bench_lookup_latency_cycles,9
+ironwood_lpm_fast,bench_lookup_rate_pct,100
+ironwood_lpm_fast,cell_area_um2,4772.97
+ironwood_lpm_fast,core_area_um2,49400.3
+ironwood_lpm_fast,die_area_um2,50385
+ironwood_lpm_fast,excepted_endpoints,4
+ironwood_lpm_fast,exceptions,6
+ironwood_lpm_fast,hold_slack_ns,0.004332
+ironwood_lpm_fast,max_delays_ns,0.886
+ironwood_lpm_fast,period_ns,0.833
+ironwood_lpm_fast,power_mw,90.9962
+ironwood_lpm_fast,setup_slack_ns,0.013649
+ironwood_lpm_fast,synth_cells,24262
+ironwood_lpm_fast,timed_endpoints,29977
+ironwood_lpm_fast,wire_length_um,520739

@@ -21,6 +21,12 @@ model = ["sim/fakeram7_64x256.sv"]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.sv"]
 
+# Power
+# The bench runs at the base grade's 941 ps unless told otherwise, so the workload that gives the
+# activity for power is run at the speed grade's period.
+[power]
+workload = "test=workload +period_ns=0.833"
+
 # Modes
 [[mode]]
 name = "func"

@@ -12,7 +12,7 @@ status reads arrive in-band on the same stream and share its in-order pipeline.
 `ironwood_lpm_eco1`, `ironwood_lpm_eco2` and `ironwood_lpm_eco1_eco2` at 941 ps, each SIGNOFF PASS in
 run 013 and again under `--release`.** Their figures come from commit ea47f02 for the base and
 f692219 for the revisions (`runs/013-clean-signoff.rst`). The speed grade `ironwood_lpm_fast`, the
-same frozen design at 833 ps (1.2 GHz), is new in this tree: @@FAST_STATUS@@ Release 1.1, one clean
+same frozen design at 833 ps (1.2 GHz), is new in this tree: its first build (run 014) routed at 833 ps with +13.6 ps of setup at SS and +4.3 ps of hold at FF, and passed every check of the sign-off command once the power workload was given the new period, but the project's clock check finds 75.5 ps of clock slew at two of the six clock gates, over the 60 ps limit (`tb/pending`), so it is not signed off. Release 1.1, one clean
 `make signoff` of all five levels at one commit, has not been run (Releases).
 
 `make signoff` builds from an empty folder the routed, filled database, the GDS and the hand-off
@@ -64,7 +64,7 @@ of `OVERFLOW_ENTRIES` and the fill that the reference model reaches on random ta
 
 The released levels' figures come from run 013's recorded sign-off run of each level (`--record`,
 which wrote their rows of `runs/signoff.csv`) and its `--release` run on the same build. The speed
-grade's come from run 014 (`runs/014-speed-grade.rst`), its first build, @@FAST_SOURCE@@ Each ECO
+grade's come from run 014 (`runs/014-speed-grade.rst`), its first build, a development build in a worktree of commit 3e55835 with the route repair of commit 615f9a8, which sign-off judged with `--record`; its figures are not a release run's. Each ECO
 revision starts from the base's final database (the stacked one from ECO 1's), keeps the macro
 placement, clock tree and power grid (sign-off's `frozen` check against the start database), and
 counts added and moved cells against its goal of 300. That check compares the grid from V7 to M9
@@ -76,27 +76,30 @@ revisions.
 | figure | `ironwood_lpm` | `ironwood_lpm_eco1` | `ironwood_lpm_eco2` | `ironwood_lpm_eco1_eco2` | `ironwood_lpm_fast` |
 |---|---|---|---|---|---|
 | clock | 941 ps | 941 ps | 941 ps | 941 ps | 833 ps |
-| sign-off verdict | PASS | PASS | PASS | PASS | @@F_VERDICT@@ |
+| sign-off verdict | PASS | PASS | PASS | PASS | not signed off: sign-off FAIL on power and IR (workload at 941 ps), both PASS once fixed; own clock check FAIL (gate clock slew) |
 | release run | PASS | PASS | PASS | PASS | not run |
-| setup at SS, func | +25.7 ps | +25.7 ps | +25.7 ps | +25.7 ps | @@F_SETUP@@ |
-| hold at FF | +2.7 ps | +2.7 ps | +2.8 ps | +2.7 ps | @@F_HOLD@@ |
-| hold at TT / SS | +16.5 / +26.7 ps | +16.4 / +26.7 ps | +16.4 / +26.7 ps | +16.4 / +26.7 ps | @@F_HOLD2@@ |
+| setup at SS, func | +25.7 ps | +25.7 ps | +25.7 ps | +25.7 ps | +13.6 ps |
+| hold at FF | +2.7 ps | +2.7 ps | +2.8 ps | +2.7 ps | +4.3 ps |
+| hold at TT / SS | +16.5 / +26.7 ps | +16.4 / +26.7 ps | +16.4 / +26.7 ps | +16.4 / +26.7 ps | +9.1 / +12.5 ps |
 | cells added / moved | start | 71 / 0 | 8 / 0 | 8 / 0 | own build |
-| standard cells, cell area | 29,376 cells, 4,782.1 um2 | 29,447 cells, 4,792.6 um2 | 29,384 cells, 4,783.0 um2 | 29,455 cells, 4,793.6 um2 | @@F_CELLS@@ |
-| SLVT share (limit 25%) | 2.6% | not measured | not measured | not measured | @@F_SLVT@@ |
+| standard cells, cell area | 29,376 cells, 4,782.1 um2 | 29,447 cells, 4,792.6 um2 | 29,384 cells, 4,783.0 um2 | 29,455 cells, 4,793.6 um2 | 29,172 cells, 4,773.0 um2 |
+| SLVT share (limit 25%) | 2.6% | not measured | not measured | not measured | 2.8% |
 | flip-flops | 6,200 | 6,204 | 6,201 | 6,205 | 6,200 |
-| wire length | 519,781 um | 520,285 um | 519,997 um | 520,499 um | @@F_WIRE@@ |
-| clock insertion, skew (limits 350, 80 ps) | 331.9, 69.3 ps | not measured (tree frozen) | not measured (tree frozen) | not measured (tree frozen) | @@F_CLOCK@@ |
-| IR drop VDD at SS (estimate) | 1.09% | 1.09% | 1.09% | 1.09% | @@F_IR@@ |
-| power at SS (estimate) | 80.9 mW | 81.0 mW | 80.9 mW | 81.0 mW | @@F_POWER@@ |
-| mean register clock arrival at SS | 276.8 ps | 276.9 ps | 276.9 ps | 276.8 ps | @@F_MEAN@@ |
-| router violations, DRC | 0, 0 | 0, 0 | 0, 0 | 0, 0 | @@F_DRC@@ |
-| coverage lines / branches | 100% / 100% | 100% / 100% | 100% / 100% | 100% / 100% | the base's RTL and bench |
-| mutants killed (all / control) | 100% / 100% | 100% / 100% | 100% / 100% | 100% / 100% | the base's RTL and bench |
+| wire length | 519,781 um | 520,285 um | 519,997 um | 520,499 um | 520,739 um |
+| clock insertion, skew (limits 350, 80 ps) | 331.9, 69.3 ps | not measured (tree frozen) | not measured (tree frozen) | not measured (tree frozen) | 317.9, 48.4 ps |
+| IR drop VDD at SS (estimate) | 1.09% | 1.09% | 1.09% | 1.09% | 1.34% (VSS 1.44%) |
+| power at SS (estimate) | 80.9 mW | 81.0 mW | 80.9 mW | 81.0 mW | 91.0 mW |
+| mean register clock arrival at SS | 276.8 ps | 276.9 ps | 276.9 ps | 276.8 ps | 270.2 ps |
+| router violations, DRC | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
+| coverage lines / branches | 100% / 100% | 100% / 100% | 100% / 100% | 100% / 100% | 100% / 100% |
+| mutants killed (all / control) | 100% / 100% | 100% / 100% | 100% / 100% | 100% / 100% | 100% / 100% |
 
 The ECO revisions' worst paths are the base's (the request FIFO for setup, the next-hop macro's write
 data for hold); the paths through the new cells read at least +10.7 ps of hold at FF and +328.3 ps
 of setup at SS in the scripts' own reports on the extracted revision (`build/LEVEL/reports/eco.rpt`).
+The speed grade's worst setup path runs from group 5's parity-error register to the 16-bit parity
+error counter of the select stage, and its worst hold path is the base's, the select register to the
+next-hop macro's write data (`runs/014-worst-paths.txt`, `doc/layout_fast.png`).
 
 ## Releases
 
@@ -120,7 +123,7 @@ ECO revision awaits its approval (`doc/integration.rst`, Revisions).
 
 Release 1.1 is to add the speed grade `ironwood_lpm_fast`, with the five levels signed off by one
 `make signoff` from an empty build folder in a fresh clone at one commit, then `signoff run
---release` for each level. It has not been made: @@REL11@@
+--release` for each level. It has not been made: the speed grade has one open item (below), and no clean `make signoff` of the five levels has run at one commit. Such a run is estimated at five hours or more on 8 threads (the base alone took 3 h 25 min on a busy machine), more than was left in this round of work after the speed grade's first build.
 
 ## How the final database is made
 
@@ -150,7 +153,13 @@ the speed grade beside the base.
   write data (an SRAM input with 50 ps of hold, on its typical view) and +4.0 ps on the input
   `req_type[0]`, under the plan's 5 ps at sign-off; setup keeps +25.7 ps. The register clock
   arrivals spread over 69.3 ps, inside the specification's 80 ps but over the plan's 60 ps.
-- The speed grade: @@OPEN_FAST@@
+- The speed grade: the project's clock check finds 75.5 ps of clock slew at TT on two of the six
+  clock gates' clock pins, over the 60 ps limit (registers 27.8 ps, macros 35.7 ps). The tree net
+  that clocks the gates of groups 0 and 3 routed with more resistance than in the base, and the gates
+  of groups 2 and 5 share one net. It stands in `tb/pending`, with the planned fix: a tap buffer
+  beside each clock gate in the speed grade's tree. Run 014's sign-off failed power and IR on a
+  fault of the configuration (the workload ran at 941 ps), since fixed. The speed grade's views,
+  its hand-off constraints check and its `--release` run have not been made.
 - Run 013 ran in three parts in one build folder (`runs/013-clean-signoff.rst`): the first stopped
   at the sign-off step on a usage error (`--record` with `--release`), the second found ECO 1's new
   flops named without escaped brackets and lost ECO 2's route to the out-of-memory killer, and the
@@ -189,7 +198,7 @@ The test command is `make check`, which CI runs through `.ci/run`: the sign-off 
 bench, coverage and mutant checks on the RTL, the flow through global placement, the early sign-off
 run on that database, the floorplan and scan check, and each ECO revision's lock, design and bench
 checks on its patched copy with an early sign-off run on its synthesised netlist, and the speed
-grade's early sign-off run on its synthesised netlist. @@CI_TIME@@
+grade's early sign-off run on its synthesised netlist. On a clean checkout on 4 threads it took 21.5 minutes, on a machine that was running a detailed route beside it; run 013's base part alone had taken about 10 minutes and the ECO part about 6.
 
 | target | what it builds |
 |---|---|
