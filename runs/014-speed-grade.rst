@@ -1,10 +1,11 @@
 014 First build of the speed grade
 ==================================
 
-The first build of ``ironwood_lpm_fast``, the frozen design at 833 ps, from an empty folder in a
-worktree of commit 3e55835. It ran to global route on 4 threads and routed on 6, beside a rebuild
-of the base from the released commit 36ce27c on 8 threads (the base's routed database gave the
-plan's paths by class). Before its route repair started, the worktree took the route repair fix of
+The first build of ``ironwood_lpm_fast``, the frozen design at 833 ps, in a worktree of commit
+3e55835, from a folder that held only its synthesis (made at the same commit by ``make
+fast-early-check``). It ran to global route on 4 threads and routed on 6, beside a rebuild of the
+base from the released commit 36ce27c on 8 threads, whose final database gave the plan's paths by
+class. Before its route repair started, the worktree took the route repair fix of
 commit 615f9a8 (below), so the stages from route repair on are that commit's. Commands were ``make
 fast-groute NUM_THREADS=4``, then ``make fast-final NUM_THREADS=6``.
 

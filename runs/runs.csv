@@ -39,3 +39,6 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 014-speed-grade,cts (833 ps),3.2,0.0,10.0,,,4749.4
 014-speed-grade,global_route (833 ps),6.0,0.0,10.0,0,,4765.9
 014-speed-grade,route (833 ps),13.7,0.0,-6.6,0,0,4765.9
+014-speed-grade,route_repair (833 ps),13.7,0.0,4.3,0,0,4773.0
+014-speed-grade,final (flow extraction; 833 ps),13.6,0.0,4.2,0,0,4773.0
+014-speed-grade,signoff ironwood_lpm_fast (833 ps),13.6,0.0,4.3,0,0,4773.0
