@@ -205,7 +205,7 @@ grade's early sign-off run on its synthesised netlist. On a clean checkout on 4 
 | `make synth`, `floorplan`, `global`, `place`, `cts`, `groute`, `route`, `rrepair`, `teco`, `final` | the flow's stages, each saved in `build/ironwood_lpm/` and redone only when the content of its inputs changes |
 | `make views` | the hand-off views in `build/ironwood_lpm/views/`: GDS, abstract LEF, Liberty for SS, TT and FF, netlist, SPEF, and the func and shift constraints for each corner, which stand alone (each written with one corner loaded; `doc/integration.rst`) |
 | `make level-views BUILD_DIR=build/LEVEL` | the same views for any level's final database |
-| `make signoff` | everything from a clean checkout: the base to GDS and views, the three ECO revisions on its routed database with their views, then for each level the full `signoff` run and the project's own checks; it fails at the end if any level did. `SIGNOFF_ARGS=--record` renews each level's rows of `runs/signoff.csv`; `make -j2` runs a level's sign-off beside the next revision's routing |
+| `make signoff` | everything from a clean checkout: the base to GDS and views, the three ECO revisions on its routed database and the speed grade in its own folder, with their views, then for each level the full `signoff` run and the project's own checks; it fails at the end if any level did. `SIGNOFF_ARGS=--record` renews each level's rows of `runs/signoff.csv`; `make -j2` runs a level's sign-off beside the next level's routing, and the speed grade's early stages beside the base's |
 | `make signoff-LEVEL` | one level's build, sign-off run and own checks (`signoff-ironwood_lpm`, `signoff-ironwood_lpm_eco1`, `signoff-ironwood_lpm_fast`, and so on) |
 | `make fast-TARGET` | any target for the speed grade in `build/ironwood_lpm_fast`, for example `fast-groute`, `fast-final`, `fast-views`, `fast-checks`, `fast-path-classes` or `fast-picture` (`doc/layout_fast.png`) |
 | `make eco-final`, `make eco-views-LEVEL`, `make eco-own-checks-LEVEL` | the revisions' final databases from their ECO scripts, one revision's views, and its scan shift, its floorplan and scan checks, and the supply check, which compares every VDD and VSS shape and via of the start database with the revision's |
