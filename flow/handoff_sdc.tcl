@@ -9,7 +9,7 @@ set mode $::env(VIEW_MODE)
 set corner $::env(VIEW_CORNER)
 set kit_corner [dict get {slow SS typical TT fast FF} $corner]
 set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : [file tail $build_dir]}]
-set project_sdc constraints/$mode.sdc
+set project_sdc [expr {$mode eq "func" ? $sdc_func : "constraints/$mode.sdc"}]
 set database $build_dir/6_final.odb
 set spef $build_dir/6_final.spef
 foreach file [list $project_sdc $database $spef] {

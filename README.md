@@ -158,8 +158,9 @@ the speed grade beside the base.
   that clocks the gates of groups 0 and 3 routed with more resistance than in the base, and the gates
   of groups 2 and 5 share one net. It stands in `tb/pending`, with the planned fix: a tap buffer
   beside each clock gate in the speed grade's tree. Run 014's sign-off failed power and IR on a
-  fault of the configuration (the workload ran at 941 ps), since fixed. The speed grade's views,
-  its hand-off constraints check and its `--release` run have not been made.
+  fault of the configuration (the workload ran at 941 ps), since fixed. Its views were written
+  from run 014's build, and the hand-off constraints check passed on them at SS (0.00 ps largest
+  difference in both modes), not at TT or FF; its `--release` run has not been made.
 - Run 013 ran in three parts in one build folder (`runs/013-clean-signoff.rst`): the first stopped
   at the sign-off step on a usage error (`--record` with `--release`), the second found ECO 1's new
   flops named without escaped brackets and lost ECO 2's route to the out-of-memory killer, and the
