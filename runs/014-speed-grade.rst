@@ -165,11 +165,11 @@ the gates of groups 2 and 5 together, where the base's tree gave group 5 a delay
 ``tb/pending``; the fix is a tap buffer beside each clock gate in the speed grade's tree, which needs a
 new build.
 
-The views were then written from this build (``make level-views`` with its folder). They first
-showed that the hand-off constraints were generated from ``constraints/func.sdc`` for every level,
-so the speed grade's would have carried 941 ps; ``flow/handoff_sdc.tcl`` and
-``scripts/check_handoff_sdc`` now take the level's own functional constraints. On the views written
-after that fix, the hand-off check passed at SS::
+The views were then written from this build (``make level-views`` with its folder). The first
+attempt was stopped at once: ``flow/handoff_sdc.tcl`` and ``scripts/check_handoff_sdc`` read
+``constraints/func.sdc`` for every level, so the speed grade's hand-off constraints would have
+carried 941 ps. Both now take the level's own functional constraints. On the views written after
+that fix, the hand-off check passed at SS::
 
    FIGURE func_worst_setup_handoff_ps 13.649
    FIGURE func_largest_difference_ps 0.000
