@@ -199,7 +199,7 @@ The test command is `make check`, which CI runs through `.ci/run`: the sign-off 
 bench, coverage and mutant checks on the RTL, the flow through global placement, the early sign-off
 run on that database, the floorplan and scan check, and each ECO revision's lock, design and bench
 checks on its patched copy with an early sign-off run on its synthesised netlist, and the speed
-grade's early sign-off run on its synthesised netlist. On a clean checkout on 4 threads it took 21.5 minutes, on a machine that was running a detailed route beside it; run 013's base part alone had taken about 10 minutes and the ECO part about 6.
+grade's early sign-off run on its synthesised netlist. On a clean checkout on 4 threads it took 21.1 minutes with light work beside it (21.5 minutes beside a detailed route), a little over the 20 minutes aimed at; run 013's base part alone had taken about 10 minutes and the ECO part about 6, and the speed grade's synthesis and early run add about 2.
 
 | target | what it builds |
 |---|---|
