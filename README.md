@@ -171,6 +171,9 @@ the speed grade beside the base.
   project's folder, as in CI.
 - The hand-off constraints check ran on the base's final database at SS and FF only, not at TT and
   not on the revisions.
+- The ECO revisions' views of run 013 were written with the base's level name (`ironwood_lpm.lef`
+  and so on in `build/LEVEL/views/`), because a sub-make inherited the caller's level. The Makefile
+  now takes the level from the build folder; the revisions' views have not been written again.
 
 ## Known weaknesses
 
