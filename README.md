@@ -171,9 +171,11 @@ the speed grade beside the base.
   project's folder, as in CI.
 - The hand-off constraints check ran on the base's final database at SS and FF only, not at TT and
   not on the revisions.
-- The ECO revisions' views of run 013 were written with the base's level name (`ironwood_lpm.lef`
-  and so on in `build/LEVEL/views/`), because a sub-make inherited the caller's level. The Makefile
-  now takes the level from the build folder; the revisions' views have not been written again.
+- Under `make signoff`, the ECO revisions' views took the base's level name (`ironwood_lpm.lef` and
+  so on in `build/LEVEL/views/`), because a sub-make inherited the caller's level. This was found by
+  reading the Makefile and a small make test, since run 013's view files were not at hand. The
+  Makefile now takes the level from the build folder; the revisions' views have not been written
+  again.
 
 ## Known weaknesses
 
