@@ -270,6 +270,6 @@ clock pin (``make fast-checks``). The mean register arrival that the port budget
 that carries both grades takes the figure of the grade it places from that grade's hand-off
 constraints. The sign-off command put the grade's power at 91.0 mW at SS on the bench's workload at 833 ps, 70.4 mW of it the 13 macros at 2.03 mW each, with a static drop of 1.34% on VDD and 1.44% on VSS at the M9 straps; these are estimates, since they rest on the SRAM power, and the chip's grid may drop the rest of the 3% down to the straps. That build is not a release: the clock slew at two of the clock gates is
 still over its limit (README, Open items). Its views were written from that build with ``make
-level-views``, and ``scripts/check_handoff_sdc`` passed on them at SS with no difference over 0.00
-ps in either mode (+13.6 ps of setup and +12.5 ps of hold at SS in ``func``); it was not run at TT or
-FF.
+level-views``. ``scripts/check_handoff_sdc`` passed on them at SS (no difference over 0.00 ps) and
+at TT (0.29 ps), but failed at FF, where the hand-off file times every port path 1.58 ps apart from
+the project's, so the speed grade's FF constraints are not yet fit to hand off.

@@ -176,6 +176,15 @@ that fix, the hand-off check passed at SS::
    FIGURE shift_largest_difference_ps 0.000
    CHECK PASS check_handoff_sdc
 
-Not done in this run: the hand-off check at TT and FF, the ``--release`` run, and a clean ``make
-signoff`` of all five levels at one commit, which release 1.1 needs. The layout picture is
+At TT it passed with 0.29 ps, and at FF it failed, every port path 1.58 ps apart::
+
+   failed: func: setup:req_data[9] is 295.169 ps under the project constraints and 296.747 ps under the hand-off constraints
+   CHECK FAIL check_handoff_sdc: the hand-off constraints time the block differently from the project's
+
+The generator took ``u_result_fifo.entries[8][1]`` as the register nearest the mean at FF (184.8
+ps); the check's project session counts from a register 1.58 ps away. The cause was not looked
+for; the miss stands in ``tb/pending``.
+
+Not done in this run: the ``--release`` run, and a clean ``make signoff`` of all five levels at one
+commit, which release 1.1 needs. The layout picture is
 ``doc/layout_fast.png`` and the worst paths are in ``runs/014-worst-paths.txt``.

@@ -159,8 +159,10 @@ the speed grade beside the base.
   of groups 2 and 5 share one net. It stands in `tb/pending`, with the planned fix: a tap buffer
   beside each clock gate in the speed grade's tree. Run 014's sign-off failed power and IR on a
   fault of the configuration (the workload ran at 941 ps), since fixed. Its views were written
-  from run 014's build, and the hand-off constraints check passed on them at SS (0.00 ps largest
-  difference in both modes), not at TT or FF; its `--release` run has not been made.
+  from run 014's build. The hand-off constraints check passed on them at SS (0.00 ps largest
+  difference) and TT (0.29 ps) but failed at FF, where every port path reads 1.58 ps apart (limit
+  1 ps), because the generator and the check count from two different registers near the mean. Its
+  cause is not found yet, and it stands in `tb/pending`. The `--release` run has not been made.
 - Run 013 ran in three parts in one build folder (`runs/013-clean-signoff.rst`): the first stopped
   at the sign-off step on a usage error (`--record` with `--release`), the second found ECO 1's new
   flops named without escaped brackets and lost ECO 2's route to the out-of-memory killer, and the
