@@ -86,6 +86,7 @@ set clock_wire_layer M5
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}
 set reroute_cut_pin_wires 0
+set clock_gate_taps 0
 
 # Speed grade
 # ironwood_lpm_fast builds the frozen netlist at 833 ps in its own folder. The level is the build
@@ -95,4 +96,5 @@ if {$level eq "ironwood_lpm_fast"} {
     set sdc_func constraints/func_fast.sdc
     set synth_delay 833
     set reroute_cut_pin_wires 1
+    set clock_gate_taps 1
 }

@@ -25,6 +25,54 @@ estimate_parasitics -placement
 read_extracted_timing $build_dir/5_route.spef
 report_stage 5_3_route_before_repair
 
+# Clock gate taps
+# In the speed grade's first build (run 014) the tree clocked the gates of groups 0 and 3 from one
+# level-1 buffer over about 60 um of wire each, and those of groups 2 and 5 from another, so 2 of
+# the 6 gates' clock pins read 75.5 and 68.0 ps of slew at TT against the 60 ps limit. Each gate
+# gets a clock buffer of its own, halfway along the wire from its driver, so that the wire is cut
+# in two; all six get one, so that the groups' gated branches keep the same stages. The hold and
+# slew repair below then sees the new latencies.
+if {$clock_gate_taps} {
+    set taps 0
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set clock_pin [$inst findITerm CLK]
+        set net [$clock_pin getNet]
+        if {$net eq "NULL"} { error "route repair: clock gate [$inst getName] has no clock" }
+        set drivers {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] eq "OUTPUT"} { lappend drivers $iterm }
+        }
+        if {[llength $drivers] != 1} { error "route repair: [llength $drivers] drivers on [$net getName]" }
+        lassign [$clock_pin getAvgXY] found gate_x gate_y
+        if {!$found} { error "route repair: no place for [$inst getName]/CLK" }
+        lassign [[lindex $drivers 0] getAvgXY] found driver_x driver_y
+        if {!$found} { error "route repair: no place for the driver of [$net getName]" }
+        set dbu [$block getDbUnitsPerMicron]
+        set x [expr {($gate_x + $driver_x) / 2.0 / $dbu}]
+        set y [expr {($gate_y + $driver_y) / 2.0 / $dbu}]
+        incr taps
+        insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins "[$inst getName]/CLK"] \
+            -location [list $x $y] -buffer_name clock_gate_tap$taps -net_name clock_gate_tap${taps}_clk
+        # insert_buffer adds a number to the names given, so the new net is found from the gate and
+        # both take the names given.
+        set tap_net [$clock_pin getNet]
+        set tap ""
+        foreach iterm [$tap_net getITerms] {
+            if {[$iterm getIoType] eq "OUTPUT"} { set tap [$iterm getInst] }
+        }
+        if {$tap_net eq $net || $tap eq "" || [[$tap getMaster] getName] ne $clock_buffer} {
+            error "route repair: no clock buffer ahead of [$inst getName]/CLK after insert_buffer"
+        }
+        $tap rename clock_gate_tap$taps
+        $tap_net rename clock_gate_tap${taps}_clk
+        $tap_net setSigType CLOCK
+        puts [format "route repair: %s at %.1f %.1f um clocks %s over %s from %s" [$tap getName] $x $y \
+            [$inst getName] [$tap_net getName] [$net getName]]
+    }
+    if {$taps != 6} { error "route repair: $taps clock gate taps, not 6" }
+}
+
 # Repair
 # Slew, with a margin, on the write-data trees, whose slow edges also make the setup misses; then
 # hold. Setup repair is left out: with the global route open it stopped on GRT-0703 (run 008).

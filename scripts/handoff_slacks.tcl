@@ -1,4 +1,9 @@
-# Worst slacks and port slacks of the final netlist at one corner under one SDC (OpenSTA)
+# Worst slacks and port slacks of the final block at one corner under one SDC
+# The session is built as sign-off builds its timing sessions: OpenROAD with the final database and
+# its SPEF. In OpenSTA alone, with the netlist read from Verilog, the sign-off procedure that the
+# project's constraints call counts the macros' clock pins among the registers, since it finds
+# macros only in a database; the mean clock arrival then moves, and at FF the register nearest it
+# changed (1.58 ps on the speed grade's views of run 014).
 
 source flow/config.tcl
 source flow/timing_libs.tcl
@@ -6,9 +11,9 @@ source flow/timing_libs.tcl
 set sdc $::env(SLACK_SDC)
 set report $::env(SLACK_REPORT)
 set kit_corner [expr {[info exists ::env(SLACK_CORNER)] ? $::env(SLACK_CORNER) : "SS"}]
-set netlist $build_dir/6_final.v
+set database $build_dir/6_final.odb
 set spef $build_dir/6_final.spef
-foreach file [list $sdc $netlist $spef] {
+foreach file [list $sdc $database $spef] {
     if {![file exists $file]} { error "handoff_slacks: no $file" }
 }
 file delete $report
@@ -16,8 +21,7 @@ file delete $report
 # Final block, cells first so that the session works in ps
 foreach lib [timing_libs $kit_corner] { read_liberty $lib }
 foreach lib $macro_libs { read_liberty $lib }
-read_verilog $netlist
-link_design $design
+read_db $database
 read_spef $spef
 
 # Constraints
