@@ -227,17 +227,22 @@ fast-early-check:
 .PHONY: signoff-$(FAST) fast-early-check
 
 # Test command
-# The RTL checks of the sign-off command, then the flow through global placement with its checks,
-# then each ECO revision's bench and early sign-off run on its patched copy, and the speed grade's
-# early sign-off run on its synthesised netlist.
+# Four parts in their own folders, side by side: the RTL checks of the sign-off command; the flow
+# through global placement with its checks; each ECO revision's bench and early sign-off run on its
+# patched copy; and the speed grade's early sign-off run on its synthesised netlist. Every part
+# runs to its end (-k), and each part's output is shown whole when it ends.
+CHECK_PARTS := check-function check-flow eco-check fast-early-check
 check:
+	$(MAKE) --no-print-directory -k -j $(words $(CHECK_PARTS)) --output-sync=target $(CHECK_PARTS)
+
+check-function:
 	signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+check-flow:
 	$(MAKE) --no-print-directory ci
 	$(MAKE) --no-print-directory check-floorplan
-	$(MAKE) --no-print-directory eco-check
-	$(MAKE) --no-print-directory fast-early-check
 
-.PHONY: views signoff signoff-$(DESIGN) check
+.PHONY: views signoff signoff-$(DESIGN) check check-function check-flow
 
 # Worst setup path of each path class at SS
 # Any stage's database, with its SPEF where the flow wrote one; PATH_SDC takes other constraints.
