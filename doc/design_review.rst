@@ -128,7 +128,8 @@ their plusargs.
        110 ps of gating slack at 941 ps would shrink to about 2 ps at 833 ps.
      - medium
      - They are a class of their own in the budget and the path-class report, judged at every stage.
-     - path-class reports of run 014; sign-off ``slack`` (gating) of ``ironwood_lpm_fast``
+     - path-class reports of run 014 (+18.1 ps) and run 015 (+35.3 ps, with a clock buffer ahead
+       of each gate); sign-off ``slack`` (gating) of ``ironwood_lpm_fast``
    * - S-3
      - Scaling the port budgets with the period would shorten the credit return's 470 ps, whose wire
        from the action stage's far side does not get shorter at a faster clock.

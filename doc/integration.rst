@@ -217,15 +217,15 @@ the ECO 1 database.
 In run 013 each revision was built from its start database by its script and signed off with the
 base's limits and its own frozen table and 300-cell goals (``signoff/LEVEL.toml``):
 
-==========================  ==============  ============  ========================  ===============
-level                       cells added,    flip-flops    scan chain lengths        sign-off
+==========================  ==============  ============  ==========================  ===============
+level                       cells added,    flip-flops    scan chain lengths          sign-off
                             moved
-==========================  ==============  ============  ========================  ===============
-``ironwood_lpm``            (start)         6,200         774 to 776                PASS, release run PASS
-``ironwood_lpm_eco1``       71, 0           6,204         774 to 777 (1 and 6: 777) PASS, release run PASS
-``ironwood_lpm_eco2``       8, 0            6,201         774 to 776 (3: 776)       PASS, release run PASS
-``ironwood_lpm_eco1_eco2``  79, 0 in all    6,205         774 to 777 (1, 6: 777)    PASS, release run PASS
-==========================  ==============  ============  ========================  ===============
+==========================  ==============  ============  ==========================  ===============
+``ironwood_lpm``            (start)         6,200         774 to 776                  PASS, release run PASS
+``ironwood_lpm_eco1``       71, 0           6,204         774 to 777 (1 and 6: 777)   PASS, release run PASS
+``ironwood_lpm_eco2``       8, 0            6,201         774 to 776 (3: 776)         PASS, release run PASS
+``ironwood_lpm_eco1_eco2``  79, 0 in all    6,205         774 to 777 (1, 6: 777)      PASS, release run PASS
+==========================  ==============  ============  ==========================  ===============
 
 The new flip-flops are scan flops on existing clock leaves, stitched into the chain of the flop beside
 them, so a revision's chain lengths and polarities differ from the base's: take them from that level's
@@ -263,13 +263,17 @@ A request input then keeps 457 ps of the period inside the block and the credit 
 parser and the action stage must hold their own sides of these paths to the same times as for the
 base grade.
 
-In run 014, the speed grade's first build, the clock reached its latest sink 317.9 ps after the
-``clk`` pin at SS on the extracted wires, with 48.4 ps of skew over every register, gate and SRAM
-clock pin (``make fast-checks``). The mean register arrival that the port budgets count from was
-270.2 ps at SS, 215.0 ps at TT and 184.8 ps at FF, 6.6 ps earlier at SS than the base's, so a chip
+In run 015, a development build of the speed grade with a clock buffer ahead of each clock gate,
+the clock reached its latest sink 317.2 ps after the ``clk`` pin at SS on the extracted wires, with
+48.1 ps of skew over every register, gate and SRAM clock pin (``make fast-checks``; run 014, without
+the buffers, read 317.9 and 48.4 ps). The mean register arrival that the port budgets count from was
+272.0 ps at SS, 216.0 ps at TT and 185.5 ps at FF, 4.8 ps earlier at SS than the base's, so a chip
 that carries both grades takes the figure of the grade it places from that grade's hand-off
-constraints. The sign-off command put the grade's power at 91.0 mW at SS on the bench's workload at 833 ps, 70.4 mW of it the 13 macros at 2.03 mW each, with a static drop of 1.34% on VDD and 1.44% on VSS at the M9 straps; these are estimates, since they rest on the SRAM power, and the chip's grid may drop the rest of the 3% down to the straps. That build is not a release: the clock slew at two of the clock gates is
-still over its limit (README, Open items). Its views were written from that build with ``make
-level-views``. ``scripts/check_handoff_sdc`` passed on them at SS (no difference over 0.00 ps) and
-at TT (0.29 ps), but failed at FF, where the hand-off file times every port path 1.58 ps apart from
-the project's, so the speed grade's FF constraints are not yet fit to hand off.
+constraints. The sign-off command put the grade's power at 91.1 mW at SS on the bench's workload at
+833 ps, 70.4 mW of it the 13 macros (44.0 mW from their Liberty views and the specification's
+2.03 mW each on top), with a static drop of 1.35% on VDD and 1.44% on VSS at the M9 straps; these
+are estimates, since they rest on the SRAM power, and the chip's grid may drop the rest of the 3%
+down to the straps. These figures are not a release's: release 1.1's run of the speed grade has not
+finished (README, Releases). The views of run 015 were written with ``make level-views``, and
+``scripts/check_handoff_sdc`` passed on them at SS, TT and FF with no difference over 0.000 ps in
+either mode.

@@ -454,7 +454,14 @@ floorplan:
 - No macro or broadcast tree moves. The write data keeps 158 ps and the key-to-address path 152 ps
   at 833 ps, and the macro clock branches are placed as in the base.
 - No useful skew is used. The clock tree is the base's, built by the same script for the new
-  period.
+  period, with one clock buffer added ahead of each of the six clock gates in route repair. In the
+  first build (run 014) the tree clocked the gates of groups 0 and 3 from one level-1 buffer, and
+  those of groups 2 and 5 from another, each over about 60 um of wire, so the gates' clock pins read
+  up to 75.5 ps of slew at TT against the 60 ps limit; in the base, group 5's gate had a delay buffer
+  of its own. Route repair now puts a BUFx12 (SLVT, as the tree's buffers) halfway along each gate's
+  clock wire before its slew and hold repair, so that the repair sees the new latencies. All six
+  gates get one, so that every group's gated branch keeps the same stages. The base keeps its
+  released script, with the setting off.
 - Route repair also routes again every kept net whose wire the first route cut on one of the net's
   own pins at a gcell line. Every base build since run 011 stopped its route repair once with
   DRT-1231 on ``u_result_fifo.entries[12][8]``, pin SE, and routed the whole block a second time.

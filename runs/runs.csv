@@ -42,3 +42,6 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 014-speed-grade,route_repair (833 ps),13.7,0.0,4.3,0,0,4773.0
 014-speed-grade,final (flow extraction; 833 ps),13.6,0.0,4.2,0,0,4773.0
 014-speed-grade,signoff ironwood_lpm_fast (833 ps),13.6,0.0,4.3,0,0,4773.0
+015-clock-gate-taps,route_repair (833 ps),9.3,0.0,4.3,0,0,4774.7
+015-clock-gate-taps,timing_eco (833 ps),12.2,0.0,3.8,0,0,4774.7
+015-clock-gate-taps,signoff ironwood_lpm_fast (833 ps),12.2,0.0,3.8,0,0,4774.7
