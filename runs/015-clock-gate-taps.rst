@@ -101,5 +101,9 @@ This build's views (``make level-views``) gave the mean register clock arrival a
 216.0 ps at TT and 185.5 ps at FF, and the check passed on them at SS, TT and FF, again with 0.000 ps
 of largest difference in both modes.
 
+The same check, on views of the base's final database rebuilt from the released commit 36ce27c (run
+014's base rebuild; views written with ``make level-views`` at commit cddfa18), passed at SS, TT and
+FF with 0.000 ps in both modes.
+
 This build is not a release run: its stages before route repair are run 014's, made at 6 threads in a
 worktree. Release 1.1's run (run 016) builds every level from an empty folder at commit 236e4dd.

@@ -179,10 +179,9 @@ the speed grade beside the base.
 - The DRC deck ran on 107 of the die's 532 windows at each level, and 61,607 to 61,620 markers in 16
   rules that stock blocks break too are not judged. `lock` reads not applicable in a clone outside the
   project's folder, as in CI.
-- The hand-off constraints check ran on the base's final database at SS and FF (run 013, in its
-  earlier OpenSTA sessions) and, in its OpenROAD sessions, on the speed grade's views of runs 014
-  and 015 at SS, TT and FF (all passed, 0.000 ps); not on the revisions, and not on the base at TT
-  or since the change of sessions.
+- The hand-off constraints check, in its OpenROAD sessions, passed at SS, TT and FF (0.000 ps) on
+  the speed grade's views of runs 014 and 015 and on the base's, rebuilt from the released commit
+  (`runs/015-clock-gate-taps.rst`). It has not run on the revisions.
 - Under `make signoff`, the ECO revisions' views took the base's level name (`ironwood_lpm.lef` and
   so on in `build/LEVEL/views/`), because a sub-make inherited the caller's level. This was found by
   reading the Makefile and a small make test, since run 013's view files were not at hand. The
