@@ -9,7 +9,7 @@ own checks. The ``signoff run --release`` of each level follows on the same buil
 Where it stands
 ---------------
 
-The run has not finished. Stage times so far, from the run's log (UTC):
+The run has not finished. Stage times so far, from the run's log and the stages' logs (UTC):
 
 ========================  =========================  =========================
 stage                     ``ironwood_lpm``           ``ironwood_lpm_fast``
@@ -20,12 +20,34 @@ global placement          12:12 to 12:17             12:09 to 12:14
 placement repair          12:17 to 12:19             12:14 to 12:16
 clock tree                12:19 to 12:38             12:16 to 12:36
 global route              12:38 to 12:44             12:36 to 12:41
-detailed route            from 14:48                 12:41 to 14:48 (waiting until 13:19)
-route repair              waiting                    extraction from 14:48, then waiting
+detailed route            14:48 to 16:03             13:19 to 14:48 (queued from 12:41)
+route repair              from 16:58                 16:04 to 16:58
+timing ECO, fill, GDS                                16:58 to 17:04
+views                                                17:04 to 17:15
+sign-off, own checks                                 from 17:15
 ========================  =========================  =========================
 
 The speed grade's detailed route took the route lock at 12:41 but waited until 13:19, because the
 lock was held from outside while run 015's route repair (20 GB) finished beside it; two detailed
 routes at once had come within a few GB of the machine's 47 GB before (run 013). The base's route
-then waited for the speed grade's, as the Makefile's lock intends. Nothing else in the run was
-changed or redone. CI's check (10.3 minutes) and run 015's sign-off, views and checks ran beside it.
+then waited for the speed grade's, and the base's route repair for the speed grade's, as the
+Makefile's lock intends. Nothing else in the run was changed or redone. CI's check (10.3 minutes),
+run 015's sign-off, views and checks, and views and hand-off checks of a base rebuilt from 36ce27c
+ran beside it.
+
+Speed grade so far
+~~~~~~~~~~~~~~~~~~
+
+Every figure so far equals run 015's, whose stages before route repair were run 014's (4 and 6
+threads): the same six clock gate taps at the same places, the same reference register and 19 port
+hold buffers, 91 new cells and 703 nets routed again in route repair, which routed once; setup
++9.3 ps and hold +4.3 ps after route repair, +12.2 ps and +3.8 ps after the timing ECO (29,183
+cells, 4,774.7 um2, SLVT 2.8%); and mean register clock arrivals of 272.0, 216.0 and 185.5 ps at
+SS, TT and FF in the views.
+
+Base so far
+~~~~~~~~~~~
+
+The base's route repair stopped its first detailed route on DRT-1231 at
+``u_result_fifo.entries[12][8]``, pin SE, as in every base build since run 011, and routed again
+(the released script's retry). It had buffered one input port for hold (under 6.4 ps), as in run 013.
