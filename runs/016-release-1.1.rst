@@ -24,7 +24,7 @@ detailed route            14:48 to 16:03             13:19 to 14:48 (queued from
 route repair              from 16:58                 16:04 to 16:58
 timing ECO, fill, GDS                                16:58 to 17:04
 views                                                17:04 to 17:15
-sign-off, own checks                                 from 17:15
+sign-off, own checks                                 17:14 to 17:52
 ========================  =========================  =========================
 
 The speed grade's detailed route took the route lock at 12:41 but waited until 13:19, because the
@@ -35,8 +35,22 @@ Makefile's lock intends. Nothing else in the run was changed or redone. CI's che
 run 015's sign-off, views and checks, and views and hand-off checks of a base rebuilt from 36ce27c
 ran beside it.
 
-Speed grade so far
-~~~~~~~~~~~~~~~~~~
+Speed grade
+~~~~~~~~~~~
+
+The speed grade's level of the run ended with the sign-off command's verdict and every own check
+passing::
+
+   SIGNOFF PASS ironwood_lpm_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   CHECK PASS four_state_sim
+   CHECK PASS scan_shift
+   CHECK PASS check_floorplan
+   CHECK PASS check_clock
+   CHECK PASS check_cells
+   CHECK PASS check_supply_frozen
+
+with ``record`` 17 of 17 against run 014's rows, and the figures ``setup_slack_ns=0.012206
+hold_slack_ns=0.003763 cell_area_um2=4774.7 wire_length_um=5.207e+05 power_mw=91.054``.
 
 Every figure so far equals run 015's, whose stages before route repair were run 014's (4 and 6
 threads): the same six clock gate taps at the same places, the same reference register and 19 port
