@@ -83,7 +83,7 @@ revisions.
 | figure | `ironwood_lpm` | `ironwood_lpm_eco1` | `ironwood_lpm_eco2` | `ironwood_lpm_eco1_eco2` | `ironwood_lpm_fast` |
 |---|---|---|---|---|---|
 | clock | 941 ps | 941 ps | 941 ps | 941 ps | 833 ps |
-| sign-off verdict | PASS | PASS | PASS | PASS | PASS in a development build (run 015), own checks passed |
+| sign-off verdict | PASS | PASS | PASS | PASS | PASS, own checks passed, in run 015 (development build) and in run 016 (release 1.1's run, not finished at the other levels) |
 | release run | PASS | PASS | PASS | PASS | not made (run 016 unfinished) |
 | setup at SS, func | +25.7 ps | +25.7 ps | +25.7 ps | +25.7 ps | +12.2 ps |
 | hold at FF | +2.7 ps | +2.7 ps | +2.8 ps | +2.7 ps | +3.8 ps |
