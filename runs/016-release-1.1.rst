@@ -21,10 +21,10 @@ placement repair          12:17 to 12:19             12:14 to 12:16
 clock tree                12:19 to 12:38             12:16 to 12:36
 global route              12:38 to 12:44             12:36 to 12:41
 detailed route            14:48 to 16:03             13:19 to 14:48 (queued from 12:41)
-route repair              from 16:58                 16:04 to 16:58
-timing ECO, fill, GDS                                16:58 to 17:04
-views                                                17:04 to 17:15
-sign-off, own checks                                 17:14 to 17:52
+route repair              16:58 to 18:29             16:04 to 16:58
+timing ECO, fill, GDS     18:29 to 18:34             16:58 to 17:04
+views                     18:34 to 18:42             17:04 to 17:15
+sign-off, own checks      from 18:42                 17:14 to 17:52
 ========================  =========================  =========================
 
 The speed grade's detailed route took the route lock at 12:41 but waited until 13:19, because the
@@ -64,4 +64,8 @@ Base so far
 
 The base's route repair stopped its first detailed route on DRT-1231 at
 ``u_result_fifo.entries[12][8]``, pin SE, as in every base build since run 011, and routed again
-(the released script's retry). It had buffered one input port for hold (under 6.4 ps), as in run 013.
+(the released script's retry), ending with 0 violations. It had buffered one input port for hold
+(under 6.4 ps), as in run 013. After the timing ECO the flow read +25.7 ps of setup at SS and +2.7 ps
+of hold at FF, 29,376 cells and 4,782.1 um2 (SLVT 2.6%), run 013's figures. Its sign-off run started
+at 18:42, with ECO 1's script routing beside it; both were still running at 18:50, when this record
+was last written.

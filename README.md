@@ -136,7 +136,9 @@ Release 1.1 is to add the speed grade `ironwood_lpm_fast`, with the five levels 
 NUM_THREADS=8` at commit 236e4dd, the first commit with both of run 014's misses fixed; it started
 at 12:07 UTC on 2026-12-21 and had not finished when this README was written: by 17:52 the speed
 grade had been built with the same figures as run 015 and had given SIGNOFF PASS with every own
-check passing, the base was in its route repair, and the revisions had not started. Release 1.1 is
+check passing, and by 18:50 the base had been built with run 013's figures
+(+25.7 ps of setup, +2.7 ps of hold, 29,376 cells) and was in its sign-off run, with ECO 1's
+script routing beside it. Release 1.1 is
 not made until all five levels pass and the `--release` runs follow. If a session's end stops it, it is resumed at the same commit in the same folder, where the
 stage stamps keep every finished stage; a commit that changes what it builds starts it again from an
 empty folder. Later commits change documents, run records and `make check` only.
