@@ -88,10 +88,10 @@ final database (see Views), and the chip should take the figure from there.
 Reset
 -----
 
-``rst_n`` is asynchronous and active low. It is synchronised inside the block by two registers, so
-it takes effect two clock edges after it is sampled low and ends two edges after it is sampled high.
-It must stay low for at least four cycles. After reset the block writes every table row in 256 cycles
-and only then raises ``req_ready``.
+``rst_n`` is asynchronous and active low, and it is synchronised inside the block by two registers.
+Its minimum width, the edges at which the ports fall quiet and the edge at which ``req_ready`` first
+rises after the tables are cleared are given in the interface document, under Reset and
+initialisation.
 
 The parser and the action stage must be reset by the same ``rst_n``. The action stage must empty its
 result buffer and its credit state, because the block restores its 16 credits at reset and ignores

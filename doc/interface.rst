@@ -33,7 +33,8 @@ Request stream
 --------------
 
 A beat is transferred at a rising edge where ``req_valid`` and ``req_ready`` are both 1. The parser
-must hold the beat and its type stable while ``req_valid`` is 1 and ``req_ready`` is 0.
+must hold the beat and its type stable while ``req_valid`` is 1 and ``req_ready`` is 0. The parser
+may also drop ``req_valid`` before the beat is transferred.
 ``req_ready`` is driven by a register, and it does not depend on ``req_valid`` in the same cycle.
 
 ========  ====================  ===============================================================
@@ -65,9 +66,9 @@ bits       field     values
 [63:40]    ignored
 =========  ========  ===================================================================
 
-The table and group fields are ignored for a status read. A header is invalid when its opcode or
-table is invalid, when the group is 6 or 7 for the main or overflow table, or when the row is above 63
-for the overflow table.
+A status read ignores the table, group and row fields and is never invalid. A write or read header
+is invalid when its table is invalid, when the group is 6 or 7 for the main or overflow table, or when
+the row is above 63 for the overflow table.
 
 ================  ==========  ===============  =============================
 table             data beats  read results     row width
@@ -87,8 +88,8 @@ Result stream
 A result is transferred in every cycle in which ``res_valid`` is 1. The action stage holds up to
 ``RESULT_CREDITS`` = 16 results. The engine starts with 16 credits after reset, spends one on every
 result, and gains one for every cycle in which ``res_credit`` is 1. It never presents a result
-without a credit. ``res_credit`` is registered on entry, so a returned credit can be spent from the
-second edge after it is sampled. Credits returned while the engine is in reset are ignored. The
+without a credit. A result that waits for a credit sampled at edge *c* is presented with
+``res_valid`` = 1 at edge *c* + 3. Credits returned while the engine is in reset are ignored. The
 credit count saturates at 16, so a credit returned beyond that is lost; the action stage must never
 return more credits than results it has received.
 
@@ -251,12 +252,15 @@ Reset and initialisation
 ------------------------
 
 ``rst_n`` is synchronised to ``clk`` by two registers, so a reset takes effect two edges after
-``rst_n`` is sampled low and ends two edges after it is sampled high. It must be held low for at least
-four cycles. During reset ``req_ready`` and ``res_valid`` are 0, credits are ignored, and every beat
-and result in flight is discarded. When reset ends the engine writes 0 to every row of every table in
-256 cycles, then raises ``req_ready``. A zero row is empty and has good parity. The default route is
-invalid, both counters are 0 and the credit count is 16 after reset. ``res_data`` is undefined until the first
-result is presented.
+``rst_n`` is sampled low and ends two edges after it is sampled high. It must be held low for at
+least four cycles. ``req_ready`` is 0 from the edge at which the reset takes effect, and
+``res_valid`` from the edge after it. A result presented at that edge belongs to the traffic before
+the reset. During reset credits are ignored, and every beat and result in flight is discarded,
+including a beat transferred at either of the two edges before the reset takes effect. When reset
+ends the engine writes 0 to every row of every table in 256 cycles, and ``req_ready`` is 1 first at
+the 259th edge after the edge that samples ``rst_n`` high. A zero row is empty and has good parity.
+The default route is invalid, both counters are 0 and the credit count is 16 after reset.
+``res_data`` is undefined until the first result is presented.
 
 The parser and the action stage must be reset by the same ``rst_n``: the action stage's result buffer
 and credit state must be emptied, or credits for results that the engine sent before its reset would
@@ -265,12 +269,15 @@ raise the count above the buffer's depth.
 Latency and throughput
 ----------------------
 
-The engine accepts one beat in every cycle while its request FIFO has room, and issues one operation
-into the pipeline in every cycle. A lookup accepted at edge *k* has its result presented with
-``res_valid`` = 1 at edge *k* + 9 when the pipeline, the result FIFO and the credits let it through
-at once. A write packet issues one operation at its last data beat. A read of a main row issues two
-operations and a read of an overflow row four, in consecutive cycles. An invalid packet, an aborted
-write and a stray beat each issue one operation for the error result.
+The engine accepts one beat in every cycle while its request FIFO of eight beats has room. Outside
+reset and initialisation, ``req_ready`` is 1 at an edge when the FIFO held fewer than eight beats
+after the edge before. The engine issues one operation into the pipeline in every cycle. A lookup
+accepted at edge *k* has its result presented with ``res_valid`` = 1 at edge *k* + 9 when the
+pipeline, the result FIFO and the credits let it through at once. A write packet issues one operation
+at its last data beat. A read of a main row issues two operations and a read of an overflow row four,
+in consecutive cycles. An invalid packet, an aborted write and a stray beat each issue one operation
+for the error result. A beat that aborts a write spends one cycle on the error operation before it is
+decoded itself.
 
 The engine issues an operation only when its result FIFO of 16 entries has room for all the results
 in flight, so no result is ever dropped. When credits run out, results wait in the FIFO, the FIFO

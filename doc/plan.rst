@@ -73,7 +73,8 @@ Units
 =========================  ======================================================================
 unit                       function
 =========================  ======================================================================
-request FIFO               eight beats behind the request input register; drives ``req_ready``
+request FIFO               eight beats, the oldest in the request input register; drives
+                           ``req_ready``
 request decoder            turns beats into pipeline operations, one a cycle, and reserves a
                            result FIFO entry for each
 configuration engine       write buffer (256 bits), read and status operations, init sequencer
@@ -142,7 +143,9 @@ The decoder issues an operation only when a result FIFO entry is reserved for it
 never stalls after issue. Up to eight operations are in flight, so a 16-entry FIFO leaves room for
 eight finished results while credits are withheld. The credit counter resets to the action stage's
 buffer depth of 16, ignores credits during reset and saturates there. At full rate a credit loop of up
-to 16 cycles keeps results flowing.
+to 16 cycles keeps results flowing. The loop runs from the edge that presents a result to the edge that
+presents the result that its credit pays for, which leaves the action stage 13 cycles from a result to
+its credit. An action stage that takes 14 cycles gets 16 results in 17 cycles.
 
 Clocks, reset and test
 ----------------------

@@ -1,8 +1,8 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index b3dc68f..b184adb 100644
+index 93e7ca3..3e09183 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -240,12 +240,20 @@ bits      field             meaning
+@@ -241,12 +241,20 @@ bits      field             meaning
  [31:0]    lookups           lookups completed since reset, wrapping
  [47:32]   parity errors     lookups completed with the parity error bit set, wrapping
  [48]      init done         always 1 in a status result
@@ -26,9 +26,9 @@ index b3dc68f..b184adb 100644
  
  Reset and initialisation
  ------------------------
-@@ -258,6 +266,11 @@ and result in flight is discarded. When reset ends the engine writes 0 to every
- invalid, both counters are 0 and the credit count is 16 after reset. ``res_data`` is undefined until the first
- result is presented.
+@@ -262,6 +270,11 @@ the 259th edge after the edge that samples ``rst_n`` high. A zero row is empty a
+ The default route is invalid, both counters are 0 and the credit count is 16 after reset.
+ ``res_data`` is undefined until the first result is presented.
  
 +Reset also clears the overflow error flag, and nothing else does. A flag that was set before a reset
 +is never reported after it, and a lookup still in the pipeline when the reset takes effect is
@@ -38,7 +38,7 @@ index b3dc68f..b184adb 100644
  The parser and the action stage must be reset by the same ``rst_n``: the action stage's result buffer
  and credit state must be emptied, or credits for results that the engine sent before its reset would
  raise the count above the buffer's depth.
-@@ -292,6 +305,9 @@ write, then read of that row             the read returns the written data
+@@ -299,6 +312,9 @@ write, then read of that row             the read returns the written data
  read, then write of that row             the read returns the old data
  status read among lookups                counts exactly the lookups ahead of it
  parity error lookup, then status read    the count includes that lookup
