@@ -156,7 +156,10 @@ operation in flight. Valid bits and control registers stay on the free clock. Th
 are never gated, and their chip enables save their power instead.
 
 ``rst_n`` is synchronised by two registers in ``reset_sync`` and used as a synchronous reset, because
-no ASAP7 scan flip-flop has an asynchronous reset. Only control state is reset.
+no ASAP7 scan flip-flop has an asynchronous reset. Only control state is reset. The request FIFO's
+ready register would fall one edge after the reset acts, so ``req_ready`` is that register ANDed with
+the inverted synchronised reset, and no beat is taken at the edge where the FIFO behind it resets.
+The first synchroniser stage feeds only the second, as the reset crossing scheme requires.
 
 After synthesis every flip-flop is replaced by its ``SDFH`` scan equivalent, and eight chains are
 stitched by location, balanced to within 10%. Shift runs at 100 MHz in the ``shift`` mode, and

@@ -35,6 +35,12 @@ module request_fifo
   logic bypass;
   logic to_storage;
   logic head_valid_next;
+  logic ready;
+
+  // The synchronised reset clears the ready register one edge too late for the parser, which would
+  // then hand over a beat at the edge where the FIFO resets. We mask it here instead of using the
+  // synchroniser's first stage, which must feed nothing but the second.
+  assign req_ready = ready & ~rst;
 
   assign incoming = {req_type, req_data};
   assign push = req_valid & req_ready;
@@ -57,7 +63,7 @@ module request_fifo
       read_pointer <= '0;
       stored <= '0;
       head_valid <= 1'b0;
-      req_ready <= 1'b0;
+      ready <= 1'b0;
     end else begin
       if (to_storage) begin
         write_pointer <= next_pointer(write_pointer);
@@ -67,7 +73,7 @@ module request_fifo
       end
       stored <= stored_next;
       head_valid <= head_valid_next;
-      req_ready <= ~init_busy & (total_next < COUNT_BITS'(REQUEST_DEPTH));
+      ready <= ~init_busy & (total_next < COUNT_BITS'(REQUEST_DEPTH));
     end
   end
 

@@ -255,10 +255,11 @@ module ironwood_lpm_tb;
       @(negedge clk);
       req_valid = 1'b0;
       res_credit = credits_in_reset && cycle[0];
-      if (check_outputs && edge_count >= low_from + 4) begin
-        if (req_ready !== 1'b0) report("req_ready is not 0 during reset");
-        if (res_valid !== 1'b0) report("res_valid is not 0 during reset");
-      end
+      // No beat may be taken at the edge where the reset takes effect, two edges after rst_n is sampled low
+      if (check_outputs && edge_count >= low_from + 2 && req_ready !== 1'b0)
+        report($sformatf("req_ready is not 0 during reset, %0d edges after rst_n was sampled low", edge_count - low_from));
+      if (check_outputs && edge_count >= low_from + 4 && res_valid !== 1'b0)
+        report("res_valid is not 0 during reset");
     end
 
     // The access is offered from within reset on, so it stands in the first cycle after reset ends
