@@ -35,7 +35,7 @@ Request stream
 A beat is transferred at a rising edge where ``req_valid`` and ``req_ready`` are both 1. The parser
 must hold the beat and its type stable while ``req_valid`` is 1 and ``req_ready`` is 0. The parser
 may also drop ``req_valid`` before the beat is transferred.
-``req_ready`` is driven by a register, and it does not depend on ``req_valid`` in the same cycle.
+``req_ready`` is a register masked by the synchronised reset, and it does not depend on ``req_valid``.
 
 ========  ====================  ===============================================================
 type      name                  contents of ``req_data``
