@@ -14,7 +14,7 @@ set path_classes {
     issue_to_fifo {
         from {head[*] head_valid g_group[0].u_group.issue_key[*] u_request_decoder.* init_busy
               u_result_fifo.reserved[*] u_request_fifo.stored[*] u_request_fifo.*_pointer[*]}
-        to   {u_request_fifo.* head[*] head_valid g_group[0].u_group.issue_key[*] req_ready}
+        to   {u_request_fifo.* head[*] head_valid g_group[0].u_group.issue_key[*]}
     }
     clock_gate_enable {
         from {}
