@@ -89,8 +89,19 @@ cts: $(BUILD_DIR)/4_cts.odb
 
 # Global routing and repair
 $(eval $(call stamp,groute,$(BUILD_DIR)/4_cts.odb flow/global_route.tcl $(COMMON)))
+# A stop on the router's wrapped edge usage (flow/global_route.tcl) is run again without its
+# incremental mode; any other failure stops here.
 $(BUILD_DIR)/5_1_global_route.odb: $(STAMPS)/groute
+	@rm -f $(LOGS)/groute_full.log
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) groute-incremental || { \
+		grep -Eq 'GRT-022[89].*usage=6553[45]' $(LOGS)/groute.log || exit 1; \
+		echo "groute: the router's edge usage wrapped; routing again without incremental mode"; \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) groute-full; }
+groute-incremental:
 	$(call run,groute,$(OPENROAD) flow/global_route.tcl)
+groute-full:
+	$(call run,groute_full,GROUTE_INCREMENTAL=0 $(OPENROAD) flow/global_route.tcl)
+.PHONY: groute-incremental groute-full
 groute: $(BUILD_DIR)/5_1_global_route.odb
 
 # Detailed routing
