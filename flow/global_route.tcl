@@ -23,7 +23,7 @@ report_stage 5_1_global_route
 # The router's incremental mode can wrap an edge's usage below zero while hold repair reroutes
 # (GRT-0228 or GRT-0229 with a usage of 65534 or 65535), which stops the stage. The Makefile then
 # runs it again with GROUTE_INCREMENTAL=0, where the repairs time new nets on placement estimates
-# and the block is routed afresh after them.
+# and the block is routed afresh after them, twice, with a second setup repair between.
 set incremental [expr {![info exists ::env(GROUTE_INCREMENTAL)] || $::env(GROUTE_INCREMENTAL)}]
 if {$incremental} {
     global_route -start_incremental
@@ -37,6 +37,14 @@ detailed_placement
 if {$incremental} {
     global_route -end_incremental -congestion_report_file $build_dir/reports/5_congestion_repair.rpt
 } else {
+    global_route -congestion_iterations 50 -congestion_report_file $build_dir/reports/5_congestion_repair.rpt
+
+    # Setup was repaired on the first routes, so it is repaired once more on the new ones
+    estimate_parasitics -global_routing
+    apply_dont_use 1
+    repair_timing -setup -repair_tns 100
+    apply_dont_use
+    detailed_placement
     global_route -congestion_iterations 50 -congestion_report_file $build_dir/reports/5_congestion_repair.rpt
 }
 estimate_parasitics -global_routing
