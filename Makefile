@@ -120,7 +120,7 @@ $(BUILD_DIR)/5_3_route_repair.odb: $(STAMPS)/rrepair
 	$(call run,route_repair,$(ROUTE_ONE) $(OPENROAD) flow/route_repair.tcl)
 rrepair: $(BUILD_DIR)/5_3_route_repair.odb
 
-# Setup and slew ECO by threshold swap, which changes no wire
+# Setup, slew and hold ECO by threshold swap, which changes no wire
 $(eval $(call stamp,teco,$(BUILD_DIR)/5_3_route_repair.odb flow/eco_extract.tcl flow/timing_eco.tcl $(COMMON)))
 $(BUILD_DIR)/5_4_timing_eco.odb: $(STAMPS)/teco
 	$(call run,eco_extract,$(OPENROAD) flow/eco_extract.tcl)

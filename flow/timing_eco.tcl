@@ -1,8 +1,8 @@
-# Setup ECO by threshold swap on the routed database
+# Setup and hold ECO by threshold swap on the routed database
 # After the repair on the routed wires, 3 endpoints still missed setup by up to 4 ps and one pin
 # was over the slew limit (run 008). An LVT or RVT cell and its SLVT twin share footprint, pins and wiring, so swapping
 # cells on the failing paths changes no wire and needs no routing; the SLVT share stays far under
-# its 25% limit. Hold is timed again afterwards, and the stage fails if the swap broke it.
+# its 25% limit. Hold is timed again afterwards, and the stage fails if any hold path misses.
 
 source flow/setup.tcl
 load_stage $build_dir/5_3_route_repair.odb
@@ -76,6 +76,28 @@ for {set round 1} {$round <= 3} {incr round} {
     if {$swaps == 0} break
 }
 
+# Hold: a flop that launches a path within 1 ps of hold at the fast corner takes its RVT twin,
+# whose slower clock-to-output delays the path with no new wire. In the speed grade's build of run
+# 017, the clock gate taps' wires, timed on estimates in route repair, left two scan paths into
+# group 3 at -1.5 and -0.1 ps once extracted.
+set hold_swaps 0
+foreach path [find_timing_paths -path_delay min -corner fast -sort_by_slack -slack_max 1.0 -group_path_count 100 -endpoint_path_count 1] {
+    set start [get_full_name [get_property $path startpoint]]
+    set slash [string last / $start]
+    if {$slash < 0} { error "timing ECO: hold path from the port $start" }
+    set cell_name [string range $start 0 [expr {$slash - 1}]]
+    set inst [$block findInst [string map {\[ \\\[ \] \\\]} $cell_name]]
+    if {$inst eq "NULL"} { set inst [$block findInst $cell_name] }
+    if {$inst eq "NULL"} { error "timing ECO: no instance $cell_name in the database" }
+    set master [[$inst getMaster] getName]
+    if {[string match *_ASAP7_75t_R $master]} continue
+    if {![regsub {_ASAP7_75t_L$} $master _ASAP7_75t_R slower]} { error "timing ECO: no slower twin of $master ($cell_name)" }
+    $inst swapMaster [[ord::get_db] findMaster $slower]
+    incr hold_swaps
+    puts [format "timing ECO: %s launches a hold path at %.1f ps, now %s" $cell_name [get_property $path slack] $slower]
+}
+if {$hold_swaps && [sta::worst_slack -corner slow -max] < 0} { error "timing ECO: the hold swaps broke setup" }
+
 set moved 0
 set swapped 0
 foreach inst [$block getInsts] {
@@ -86,7 +108,7 @@ foreach inst [$block getInsts] {
 }
 if {$moved} { error "timing ECO: $moved cells moved or changed width" }
 set hold_after [sta::worst_slack -corner fast -min]
-puts [format "timing ECO: %d setup swaps; hold WNS %.1f ps before, %.1f ps after" $setup_swaps $hold_before $hold_after]
-if {$hold_after < 0 && $hold_after < $hold_before} { error "timing ECO: the swap broke hold" }
+puts [format "timing ECO: %d setup swaps, %d hold swaps; hold WNS %.1f ps before, %.1f ps after" $setup_swaps $hold_swaps $hold_before $hold_after]
+if {$hold_after < 0} { error "timing ECO: hold misses after the swaps" }
 report_stage 5_4_timing_eco
 write_db $build_dir/5_4_timing_eco.odb
