@@ -4,7 +4,7 @@
 # The request FIFO's ready register loses its next-state logic, so it stays unknown after reset.
 [[fault]]
 name = "ready_register_unknown"
-build = '''python3 -c "import re; p='build/ironwood_lpm/1_synth.v'; s=open(p).read(); s, n=re.subn(r'(req_ready._DFF_P_\s*\(\s*\.CLK\([^)]*\),\s*\.D\()[^)]*\)', r'\1ready_next_cut)', s); assert n == 1; open(p, 'w').write(s)"'''
+build = '''python3 -c "import re; p='build/ironwood_lpm/1_synth.v'; s=open(p).read(); s, n=re.subn(r'(u_request_fifo.ready._DFF_P_\s*\(\s*\.CLK\([^)]*\),\s*\.D\()[^)]*\)', r'\1ready_next_cut)', s); assert n == 1; open(p, 'w').write(s)"'''
 command = "make check-four-state"
 says = "unknown control output"
 needs = ["build/ironwood_lpm/1_synth.v"]
