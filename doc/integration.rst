@@ -263,17 +263,14 @@ A request input then keeps 457 ps of the period inside the block and the credit 
 parser and the action stage must hold their own sides of these paths to the same times as for the
 base grade.
 
-In run 015, a development build of the speed grade with a clock buffer ahead of each clock gate,
-the clock reached its latest sink 317.2 ps after the ``clk`` pin at SS on the extracted wires, with
-48.1 ps of skew over every register, gate and SRAM clock pin (``make fast-checks``; run 014, without
-the buffers, read 317.9 and 48.4 ps). The mean register arrival that the port budgets count from was
-272.0 ps at SS, 216.0 ps at TT and 185.5 ps at FF, 4.8 ps earlier at SS than the base's, so a chip
-that carries both grades takes the figure of the grade it places from that grade's hand-off
-constraints. The sign-off command put the grade's power at 91.1 mW at SS on the bench's workload at
-833 ps, 70.4 mW of it the 13 macros (44.0 mW from their Liberty views and the specification's
-2.03 mW each on top), with a static drop of 1.35% on VDD and 1.44% on VSS at the M9 straps; these
-are estimates, since they rest on the SRAM power, and the chip's grid may drop the rest of the 3%
-down to the straps. These figures are not a release's: release 1.1's run of the speed grade has not
-finished (README, Releases). The views of run 015 were written with ``make level-views``, and
-``scripts/check_handoff_sdc`` passed on them at SS, TT and FF with no difference over 0.000 ps in
-either mode.
+In run 017, release 1.1's build, the clock of the speed grade reached its latest sink 310.1 ps
+after the ``clk`` pin at SS on the extracted wires, with 53.3 ps of skew over every register, gate
+and SRAM clock pin (``make fast-checks``). The mean register arrival that the port budgets count
+from was 265.1 ps at SS, 209.8 ps at TT and 179.4 ps at FF, 5.4 ps later at SS than the base's of
+the same run, so a chip that carries both grades takes the figure of the grade it places from that
+grade's hand-off constraints. The sign-off command put the grade's power at 90.9 mW at SS on the
+bench's workload at 833 ps, 70.4 mW of it the 13 macros, with a static drop of 1.20% on VDD and
+1.73% on VSS at the M9 straps; these are estimates, since they rest on the SRAM power, and the
+chip's grid may drop the rest of the 3% down to the straps. The hand-off constraints check has not
+run on run 017's views (in run 015, a development build with the same clock gate taps, it passed at
+SS, TT and FF with no difference over 0.000 ps in either mode).

@@ -6,10 +6,18 @@ NUM_THREADS=8``, started at 12:07 UTC on 2026-12-21. It builds and signs off the
 revisions on the base's final database and the speed grade in its own folder, with their views and
 own checks. The ``signoff run --release`` of each level follows on the same build.
 
-Where it stands
----------------
+Outcome
+-------
 
-The run has not finished. Stage times so far, from the run's log and the stages' logs (UTC):
+The run did not finish. The session's end stopped it at about 18:50 on 2026-12-21, with the base in
+its sign-off run and ECO 1's script routing, and its build folder did not survive the machine's
+replacement, so it was not resumed. Two things then changed what a release must build: the locked
+testbench now checks ``req_ready`` at the edge where a reset takes effect, which commit 236e4dd
+fails (``test=reset`` and ``test=scan_hold``), and the request FIFO was mended for it. Release 1.1
+is therefore made by run 017 at a later commit, with the speed grade and the mend together. What
+follows is the run as it stood when it stopped.
+
+Stage times, from the run's log and the stages' logs (UTC):
 
 ========================  =========================  =========================
 stage                     ``ironwood_lpm``           ``ironwood_lpm_fast``

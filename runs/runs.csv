@@ -45,3 +45,14 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 015-clock-gate-taps,route_repair (833 ps),9.3,0.0,4.3,0,0,4774.7
 015-clock-gate-taps,timing_eco (833 ps),12.2,0.0,3.8,0,0,4774.7
 015-clock-gate-taps,signoff ironwood_lpm_fast (833 ps),12.2,0.0,3.8,0,0,4774.7
+017-release-1.1,global_route ironwood_lpm_fast (833 ps; incremental repair stopped on GRT-0229),,,,,,
+017-release-1.1,global_route ironwood_lpm_fast (833 ps; fallback with one setup repair),-9.7,-344.5,1.2,0,,4776.1
+017-release-1.1,global_route ironwood_lpm_fast (833 ps; fallback with two setup repairs),5.5,0.0,4.4,0,,4776.1
+017-release-1.1,global_route,4.6,0.0,9.8,0,,4761.0
+017-release-1.1,route_repair,1.4,0.0,5.2,0,0,4764.7
+017-release-1.1,timing_eco,47.5,0.0,2.0,0,0,4764.7
+017-release-1.1,route_repair ironwood_lpm_fast (833 ps),21.1,0.0,4.8,0,0,4781.2
+017-release-1.1,timing_eco ironwood_lpm_fast (833 ps; before the hold swaps),20.9,0.0,-1.5,0,0,4781.2
+017-release-1.1,timing_eco ironwood_lpm_fast (833 ps; three hold swaps),20.9,0.0,1.2,0,0,4781.2
+017-release-1.1,signoff (release bars; failed faults and record),47.5,0.0,2.0,0,0,4764.7
+017-release-1.1,signoff ironwood_lpm_fast (833 ps; release bars),20.9,0.0,1.2,0,0,4781.2

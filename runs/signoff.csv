@@ -6,11 +6,11 @@ ironwood_lpm,core_area_um2,49400.3
 ironwood_lpm,die_area_um2,50385
 ironwood_lpm,excepted_endpoints,4
 ironwood_lpm,exceptions,6
-ironwood_lpm,hold_slack_ns,0.002749
+ironwood_lpm,hold_slack_ns,0.002015
 ironwood_lpm,max_delays_ns,0.47
 ironwood_lpm,period_ns,0.941
 ironwood_lpm,power_mw,80.9114
-ironwood_lpm,setup_slack_ns,0.025703
+ironwood_lpm,setup_slack_ns,0.047544
 ironwood_lpm,synth_cells,24262
 ironwood_lpm,timed_endpoints,29977
 ironwood_lpm,wire_length_um,519781

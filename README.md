@@ -10,105 +10,126 @@ status reads arrive in-band on the same stream and share its in-order pipeline.
 
 **Status: release 1.0 (commit 36ce27c) signs off the base `ironwood_lpm` and its revisions
 `ironwood_lpm_eco1`, `ironwood_lpm_eco2` and `ironwood_lpm_eco1_eco2` at 941 ps, each SIGNOFF PASS in
-run 013 and again under `--release`.** Their figures come from commit ea47f02 for the base and
-f692219 for the revisions (`runs/013-clean-signoff.rst`). The speed grade `ironwood_lpm_fast`, the
-same frozen design at 833 ps (1.2 GHz), is new in this tree. Its first build (run 014) missed the
-project's clock slew limit at two clock gates; commit 236e4dd adds a clock buffer ahead of each gate,
-and a development build with it (run 015) gave SIGNOFF PASS at 833 ps with +12.2 ps of setup at SS and
-+3.8 ps of hold at FF, and passed the project's own checks. Release 1.1, one clean `make signoff` of
-all five levels at commit 236e4dd (run 016), has started but not finished (Releases), so the speed
-grade is not released yet.
+run 013 and again under `--release`. This tree is not signed off yet.** It differs from release 1.0
+in two ways, which release 1.1 is to sign off together: the speed grade `ironwood_lpm_fast`, the
+same design at 833 ps (1.2 GHz); and a mend of the request FIFO (commit 2d88fa1), after which
+`req_ready` is 0 from the edge at which a reset takes effect, so that no beat is taken at the edge
+where the FIFO behind it resets. The mend is an RTL change after freeze, so every level is laid out
+again. Release 1.1's build (run 017, `runs/017-release-1.1.rst`) has built the base and the speed
+grade and is building the revisions. The base passed every sign-off check at the release bars but
+two (a planted fault that named the old register, and the record of its setup slack, which moved
+up by 21.8 ps), and all its own checks; both items are mended on the same build, and its release
+run is being repeated. The speed grade gave SIGNOFF PASS at the release bars, with +20.9 ps of
+setup at SS and +1.2 ps of hold at FF, and passed every own check. The revisions' builds had not
+finished when this README was written (Releases).
 
 `make signoff` builds from an empty folder the routed, filled database, the GDS and the hand-off
 views of the base, the three ECO revisions on the base's routed database and the speed grade in a
 folder of its own, and runs the full `signoff` on each level in both modes (`func` and `shift`) at
-SS, TT and FF, with the project's own checks. The RTL is frozen at commit 8558699 (`doc/plan.rst`, RTL freeze); the two functional ECOs are
-patches on the frozen design and scripts on the routed database (`eco/`). Open items against the
+SS, TT and FF, with the project's own checks. The RTL was frozen at commit 8558699 (`doc/plan.rst`,
+RTL freeze); the reset mend of commit 2d88fa1 is the one RTL change since. The two functional ECOs
+are patches on that design and scripts on the routed database (`eco/`). Open items against the
 plan, not the specification, are listed under Open items.
 
-The picture shows the routed block of run 013: six group columns with the main and overflow
+The picture shows the base's routed block of run 017: six group columns with the main and overflow
 macros of each group facing across their channel, the request and result streams at mid-height
 on the west and east edges, and the next-hop macro in the east band. `doc/clock_tree.png` shows the
 clock tree alone.
 
 ## Targets and results
 
-Figures of the base level from run 013 (`runs/013-clean-signoff.rst`): `make -j2 signoff
-NUM_THREADS=8` on an empty build folder from a fresh clone of commit ea47f02, whose sign-off step ran
-again in the same folder with `SIGNOFF_ARGS=--record` (nothing was rebuilt), and the `--release` run
-on the same build. SS is the slow corner (0.63 V, 100 C) with 5% OCV and the specification's
-uncertainty. Figures that rest on the SRAMs' typical-only timing views or power are estimates.
+Figures of the base level of this tree from run 017 (`runs/017-release-1.1.rst`), the build of
+release 1.1: `make signoff` at 8 threads on an empty folder from a fresh clone of commit 213cce9,
+whose sign-off run of the base used the release bars (`--release`). That run failed two items that
+the build does not touch, the planted fault that names the request FIFO's ready register (fixed in
+commit 1f89a0e) and `record`, where setup had moved 21.8 ps above run 013's row (renewed by an
+`--only slack --record` run on the same build); every other check passed. SS is the slow corner
+(0.63 V, 100 C) with 5% OCV and the specification's uncertainty. Figures that rest on the SRAMs'
+typical-only timing views or power are estimates. Release 1.0's figures are in
+`runs/013-clean-signoff.rst`.
 
 | target | specification | measured | source |
 |---|---|---|---|
 | lookup rate | 100% (one per cycle) | 100% | `signoff` bench, workload run |
 | lookup latency | at most 10 cycles | 9 cycles | same run |
-| setup, 941 ps clock | 0 ps at SS | +25.7 ps at SS in func (request FIFO write pointer to its entries), +418.1 ps in shift | `signoff` slack |
-| hold | 0 ps at SS, TT and FF | +2.7 ps at FF (select register to the next-hop macro's write data, 50 ps macro hold), +16.5 ps at TT, +26.7 ps at SS; worst input port +4.0 ps at FF (`req_type[0]`, from `scripts/check_handoff_sdc`) | `signoff` slack |
-| max slew, capacitance | 320 ps | 282.6 ps worst pin, no capacitance over | `signoff` electrical |
-| clock slew | 60 ps at TT | 33.0 ps at the registers, 35.7 ps at the macro clock pins, 39.6 ps at the clock gates | `signoff` clocks (registers), `make check-clock` (all) |
-| clock insertion delay | at most 350 ps (plan 300) | 331.9 ps | `make check-clock` on the extracted SPEF |
-| clock skew | at most 80 ps (plan 60) | 69.3 ps over every sink: registers 262.5 to 331.9 ps, macro clock pins 285.3 to 318.9 ps | same |
-| port register skew | within the port budgets | 29.3 ps worst of 642 port registers (at most 47.1 ps) | `signoff` clocks |
-| static IR drop | at most 3% per rail at SS (plan 2.5%) | VDD 1.09% (6.86 mV), VSS 1.00% (6.32 mV) at SS, fed at the M9 pins (estimate: SRAM power) | `signoff` ir |
-| power | none set | 80.9 mW at SS, 62.6 mW of it the macros (estimate: SRAM power) | `signoff` power |
-| routing, DRC, LVS | clean | routing clean; DRC clean in the judged rules on the 107 of 532 windows that the deck ran on, 61,607 markers in 16 rules that stock blocks break too not judged; LVS by tracing the GDS metal to the cells' pins (the kit has no LVS deck), macros as black boxes | `signoff` routing, drc, lvs |
-| SLVT share | at most 25% | 2.6% (763 of 29,376 cells) | `make check-cells` |
-| outline | 1.5:1 at 45% starting utilisation | 272.268 x 181.440 um core (1.5006:1), die 274.428 x 183.600 um (50,385 um2), 45.0% at the frozen netlist, 47.1% routed | `make check-floorplan`, `make check-cells`, `signoff` goals |
+| setup, 941 ps clock | 0 ps at SS | +47.5 ps at SS in func (`u_select.lookup` to the 32-bit lookup counter), +415.4 ps in shift | `signoff` slack |
+| hold | 0 ps at SS, TT and FF | +2.0 ps at FF (group 0's write data register to group 1's overflow macro, 50 ps macro hold), +11.8 ps at TT, +22.4 ps at SS | `signoff` slack |
+| max slew, capacitance | 320 ps, Liberty's limits | 287.6 ps worst pin at SS, 19.6 of 23.0 fF worst | `signoff` electrical |
+| clock slew | 60 ps at TT | 35.3 ps at the registers, 35.7 ps at the macro clock pins, 45.2 ps at the clock gates | `signoff` clocks (registers), `make check-clock` (all) |
+| clock insertion delay | at most 350 ps (plan 300) | 324.4 ps | `make check-clock` on the extracted SPEF |
+| clock skew | at most 80 ps (plan 60) | 67.5 ps over every sink (256.9 to 324.4 ps, the earliest a macro clock pin), 63.7 ps over the registers | `make check-clock`, `signoff` clocks |
+| port register skew | within the port budgets | 20.6 ps worst of 641 port registers (at most 47.1 ps) | `signoff` clocks |
+| static IR drop | at most 3% per rail at SS (plan 2.5%) | VDD 1.17% (7.38 mV), VSS 1.10% (6.96 mV) at SS, fed at the M9 pins (estimate: SRAM power) | `signoff` ir |
+| power | none set | 80.7 mW at SS, 62.6 mW of it the macros (estimate: SRAM power) | `signoff` power |
+| routing, DRC, LVS | clean | routing clean; DRC clean in the judged rules on the 107 of 532 windows that the deck ran on, 60,510 markers in 16 rules that stock blocks break too not judged; LVS by tracing the GDS metal to the cells' pins (the kit has no LVS deck), macros as black boxes | `signoff` routing, drc, lvs |
+| SLVT share | at most 25% | 2.7% (773 of 29,038 cells) | `make check-cells` |
+| outline | 1.5:1 at 45% starting utilisation | 272.268 x 181.440 um core (1.5006:1), die 274.428 x 183.600 um (50,385 um2), 45.0% at the synthesised netlist, 47.0% routed | `make check-floorplan`, `make check-cells`, `signoff` goals |
 | scan | full scan, 8 chains within 10% | 6,200 of 6,200 flops in 8 chains of 774 to 776 (0.26%), shifted through | `make check-floorplan`, `make check-scan-shift` |
 | RTL coverage | 90% of lines and branches | 100% and 100% | `signoff` coverage |
 | mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | `signoff` mutants |
-| planted faults | each caught | 7 of 7 | `signoff` faults |
-| instances | about 50,000 (estimate) | 24,262 synthesised, 29,376 standard cells routed | `signoff` size, `make check-cells` |
+| planted faults | each caught | 7 of 8 in run 017 (the eighth named the old register; its fix is seen to fail the four-state check on the cut netlist and to pass on the intact one, not yet in a sign-off run) | `signoff` faults |
+| instances | about 50,000 (estimate) | 24,253 synthesised, 29,038 standard cells routed | `signoff` size, `make check-cells` |
 
 The block holds 4,608 routes at most (`OVERFLOW_ENTRIES` = 4). The plan gives the size at both values
 of `OVERFLOW_ENTRIES` and the fill that the reference model reaches on random tables.
 
 ### Each level
 
-The released levels' figures come from run 013's recorded sign-off run of each level (`--record`,
-which wrote their rows of `runs/signoff.csv`) and its `--release` run on the same build. The speed
-grade's come from run 015 (`runs/015-clock-gate-taps.rst`), a development build with the clock gate
-taps of commit 236e4dd, whose stages from route repair on ran on run 014's routed database; its
-sign-off run compared with run 014's recorded rows, which were not renewed. Its figures are not a
-release run's. Each ECO
-revision starts from the base's final database (the stacked one from ECO 1's), keeps the macro
-placement, clock tree and power grid (sign-off's `frozen` check against the start database), and
-counts added and moved cells against its goal of 300. That check compares the grid from V7 to M9
-only, because the rails and the M5 to M7 straps share their layers with rerouted signal wires. The
-project's supply check in `make eco-own-checks-LEVEL` compares the rest. It was added after run 013
-and has run on the base's final database (a rebuild of the released commit), not yet on the
-revisions.
+Run 017's levels so far, from each level's sign-off run at the release bars and its own checks
+(`runs/017-release-1.1.rst`). The revisions of this tree were still being built.
 
-| figure | `ironwood_lpm` | `ironwood_lpm_eco1` | `ironwood_lpm_eco2` | `ironwood_lpm_eco1_eco2` | `ironwood_lpm_fast` |
-|---|---|---|---|---|---|
-| clock | 941 ps | 941 ps | 941 ps | 941 ps | 833 ps |
-| sign-off verdict | PASS | PASS | PASS | PASS | PASS, own checks passed, in run 015 (development build) and in run 016 (release 1.1's run, not finished at the other levels) |
-| release run | PASS | PASS | PASS | PASS | not made (run 016 unfinished) |
-| setup at SS, func | +25.7 ps | +25.7 ps | +25.7 ps | +25.7 ps | +12.2 ps |
-| hold at FF | +2.7 ps | +2.7 ps | +2.8 ps | +2.7 ps | +3.8 ps |
-| hold at TT / SS | +16.5 / +26.7 ps | +16.4 / +26.7 ps | +16.4 / +26.7 ps | +16.4 / +26.7 ps | +11.4 / +13.9 ps |
-| cells added / moved | start | 71 / 0 | 8 / 0 | 8 / 0 | own build |
-| standard cells, cell area | 29,376 cells, 4,782.1 um2 | 29,447 cells, 4,792.6 um2 | 29,384 cells, 4,783.0 um2 | 29,455 cells, 4,793.6 um2 | 29,183 cells, 4,774.7 um2 |
-| SLVT share (limit 25%) | 2.6% | not measured | not measured | not measured | 2.8% |
-| flip-flops | 6,200 | 6,204 | 6,201 | 6,205 | 6,200 |
-| wire length | 519,781 um | 520,285 um | 519,997 um | 520,499 um | 520,695 um |
-| clock insertion, skew (limits 350, 80 ps) | 331.9, 69.3 ps | not measured (tree frozen) | not measured (tree frozen) | not measured (tree frozen) | 317.2, 48.1 ps |
-| IR drop VDD at SS (estimate) | 1.09% | 1.09% | 1.09% | 1.09% | 1.35% (VSS 1.44%) |
-| power at SS (estimate) | 80.9 mW | 81.0 mW | 80.9 mW | 81.0 mW | 91.1 mW |
-| mean register clock arrival at SS | 276.8 ps | 276.9 ps | 276.9 ps | 276.8 ps | 272.0 ps |
-| router violations, DRC | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
-| coverage lines / branches | 100% / 100% | 100% / 100% | 100% / 100% | 100% / 100% | 100% / 100% |
-| mutants killed (all / control) | 100% / 100% | 100% / 100% | 100% / 100% | 100% / 100% | 100% / 100% |
+| figure | `ironwood_lpm` | `ironwood_lpm_fast` |
+|---|---|---|
+| clock | 941 ps | 833 ps |
+| sign-off, release bars | 28 passed, 4 not applicable; failed faults (a fault definition, mended) and record (the slack row, renewed); to be repeated | SIGNOFF PASS (29 passed, 5 not applicable), with `record` against run 014's rows |
+| own checks | all 6 passed | all 6 passed |
+| setup at SS, func | +47.5 ps | +20.9 ps |
+| hold at FF | +2.0 ps | +1.2 ps |
+| hold at TT / SS | +11.8 / +22.4 ps | +3.1 / +6.5 ps |
+| standard cells, cell area | 29,038 cells, 4,764.7 um2 | 29,158 cells, 4,781.2 um2 |
+| SLVT share (limit 25%) | 2.7% | 2.9% |
+| wire length | 520,269 um | 520,899 um |
+| clock insertion, skew over every sink (limits 350, 80 ps) | 324.4, 67.5 ps | 310.1, 53.3 ps |
+| IR drop VDD / VSS at SS (estimate) | 1.17% / 1.10% | 1.20% / 1.73% |
+| power at SS (estimate) | 80.7 mW | 90.9 mW |
+| mean register clock arrival at SS | 259.7 ps | 265.1 ps |
+| router violations, DRC | 0, 0 | 0, 0 |
+| coverage lines / branches, mutants killed | 100% / 100%, 100% / 100% | 100% / 100%, 100% / 100% |
 
-The ECO revisions' worst paths are the base's (the request FIFO for setup, the next-hop macro's write
-data for hold); the paths through the new cells read at least +10.7 ps of hold at FF and +328.3 ps
-of setup at SS in the scripts' own reports on the extracted revision (`build/LEVEL/reports/eco.rpt`).
-The speed grade's worst setup path runs from group 5's parity-error register to the 16-bit parity
-error counter of the select stage, and its worst hold path is the base's, the select register to the
-next-hop macro's write data, in run 014 (`runs/014-worst-paths.txt`, `doc/layout_fast.png`) and in
-run 015 alike. Its clock gates read at most 20.3 ps of clock slew at TT in run 015 (75.5 ps in run
-014).
+Release 1.0's levels come from run 013's recorded sign-off run of each level (`--record`, which
+wrote their rows of `runs/signoff.csv`) and its `--release` run on the same build, before the reset
+mend. Each ECO revision starts from the base's final database (the stacked one from ECO 1's), keeps
+the macro placement, clock tree and power grid (sign-off's `frozen` check against the start
+database), and counts added and moved cells against its goal of 300. That check compares the grid
+from V7 to M9 only, because the rails and the M5 to M7 straps share their layers with rerouted
+signal wires. The project's supply check in `make eco-own-checks-LEVEL` compares the rest; it was
+added after run 013.
+
+| figure | `ironwood_lpm` | `ironwood_lpm_eco1` | `ironwood_lpm_eco2` | `ironwood_lpm_eco1_eco2` |
+|---|---|---|---|---|
+| clock | 941 ps | 941 ps | 941 ps | 941 ps |
+| sign-off verdict, run 013 | PASS | PASS | PASS | PASS |
+| release run | PASS | PASS | PASS | PASS |
+| setup at SS, func | +25.7 ps | +25.7 ps | +25.7 ps | +25.7 ps |
+| hold at FF | +2.7 ps | +2.7 ps | +2.8 ps | +2.7 ps |
+| hold at TT / SS | +16.5 / +26.7 ps | +16.4 / +26.7 ps | +16.4 / +26.7 ps | +16.4 / +26.7 ps |
+| cells added / moved | start | 71 / 0 | 8 / 0 | 8 / 0 |
+| standard cells, cell area | 29,376 cells, 4,782.1 um2 | 29,447 cells, 4,792.6 um2 | 29,384 cells, 4,783.0 um2 | 29,455 cells, 4,793.6 um2 |
+| SLVT share (limit 25%) | 2.6% | not measured | not measured | not measured |
+| flip-flops | 6,200 | 6,204 | 6,201 | 6,205 |
+| wire length | 519,781 um | 520,285 um | 519,997 um | 520,499 um |
+| clock insertion, skew (limits 350, 80 ps) | 331.9, 69.3 ps | not measured (tree frozen) | not measured (tree frozen) | not measured (tree frozen) |
+| IR drop VDD at SS (estimate) | 1.09% | 1.09% | 1.09% | 1.09% |
+| power at SS (estimate) | 80.9 mW | 81.0 mW | 80.9 mW | 81.0 mW |
+| mean register clock arrival at SS | 276.8 ps | 276.9 ps | 276.9 ps | 276.8 ps |
+| router violations, DRC | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
+| coverage lines / branches | 100% / 100% | 100% / 100% | 100% / 100% | 100% / 100% |
+| mutants killed (all / control) | 100% / 100% | 100% / 100% | 100% / 100% | 100% / 100% |
+
+In release 1.0 the ECO revisions' worst paths were the base's (the request FIFO for setup, the
+next-hop macro's write data for hold); the paths through the new cells read at least +10.7 ps of
+hold at FF and +328.3 ps of setup at SS in the scripts' own reports on the extracted revision
+(`build/LEVEL/reports/eco.rpt`).
 
 ## Releases
 
@@ -130,18 +151,16 @@ folder in a fresh clone, gave SIGNOFF PASS for the base and ECO 1 with exactly t
 2's sign-off, so ECO 2 and the stacked revision have not been seen to pass from one clean run. Each
 ECO revision awaits its approval (`doc/integration.rst`, Revisions).
 
-Release 1.1 is to add the speed grade `ironwood_lpm_fast`, with the five levels signed off by one
-`make signoff` from an empty build folder in a fresh clone at one commit, then `signoff run
---release` for each level. Its run (run 016, `runs/016-release-1.1.rst`) is `make -j2 signoff
-NUM_THREADS=8` at commit 236e4dd, the first commit with both of run 014's misses fixed; it started
-at 12:07 UTC on 2026-12-21 and had not finished when this README was written: by 17:52 the speed
-grade had been built with the same figures as run 015 and had given SIGNOFF PASS with every own
-check passing, and by 18:50 the base had been built with run 013's figures
-(+25.7 ps of setup, +2.7 ps of hold, 29,376 cells) and was in its sign-off run, with ECO 1's
-script routing beside it. Release 1.1 is
-not made until all five levels pass and the `--release` runs follow. If a session's end stops it, it is resumed at the same commit in the same folder, where the
-stage stamps keep every finished stage; a commit that changes what it builds starts it again from an
-empty folder. Later commits change documents, run records and `make check` only.
+Release 1.1 is to sign off the five levels of this tree (the reset mend in every level, and the
+speed grade) by one `make signoff` from an empty build folder in a fresh clone, each level's
+sign-off run at the release bars. Its first build (run 016, commit 236e4dd) was stopped by the end
+of a session before the mend existed and was not resumed. Its build now is run 017, whose
+layout stages ran at commits 213cce9 and 57d4ece: the speed grade's global route stopped on a fault
+of the router's incremental mode and now falls back to a full route (c491e4d, 213cce9), and its
+extracted hold missed by 1.5 ps until the timing ECO learned to swap the launching flops to RVT
+(57d4ece, which rebuilds the base's stage byte for byte). Three makes shared the folder so that the
+base's route repair could run beside the speed grade's route; `runs/017-release-1.1.rst` says what
+ran where. The release is not made until every level passes at the release bars.
 
 ## How the final database is made
 
@@ -152,10 +171,10 @@ database with two scripted stages rather than another placement (times of run 01
 |---|---|---|
 | synthesis to placement | 3.8 min | synthesis, floorplan and power grid, scan flops, global placement with the chains, repair and legalisation |
 | clock tree | 6.9 min | TritonCTS for the registers and the six gates, balanced; the 13 macro clock pins on branches of their own (`doc/plan.rst`, Clock tree) |
-| global route | 3.8 min | capacity held back on M2 to M4, no overflow; repair on its parasitics |
+| global route | 3.8 min | capacity held back on M2 to M4, no overflow; repair on its parasitics, with the router in incremental mode, or on two full routes where that mode stops on a wrapped edge usage (the speed grade in run 017) |
 | detailed route | 33 min | clean after the router's iterations |
 | route repair | 40 min | on the extracted wires, read before the constraints: slew and hold repair, then a buffer at each input port whose paths are within 5 ps plus the two-corner offset of hold (`doc/plan.rst`, Timing budgets); only the touched nets and their neighbours' are routed again, and a net whose pin the router finds no access point for is routed again in a second round |
-| timing ECO | 1.6 min | SLVT twins for the drivers of slew pins and the cells of paths within 5 ps of setup (none were needed in run 013) |
+| timing ECO | 1.6 min | SLVT twins for the drivers of slew pins and the cells of paths within 5 ps of setup (16 cells in run 017's base), then RVT twins for the flops that launch paths within 1 ps of hold (3 in run 017's speed grade); no wire changes |
 | fill, GDS, views | 8 min | fill, extraction, GDS, abstract LEF, Liberty and hand-off constraints for each corner in a session of its own |
 | ECO revisions | about 30 min each | the ECO script on the routed database (`eco/`), then its GDS and views; one revision at a time, since each detailed route holds about 20 GB |
 
@@ -168,29 +187,31 @@ the speed grade beside the base.
 
 ## Open items
 
-- Margins of the plan, not of the specification: hold at FF keeps +2.7 ps on the next-hop macro's
-  write data (an SRAM input with 50 ps of hold, on its typical view) and +4.0 ps on the input
-  `req_type[0]`, under the plan's 5 ps at sign-off; setup keeps +25.7 ps. The register clock
-  arrivals spread over 69.3 ps, inside the specification's 80 ps but over the plan's 60 ps.
-- The speed grade is not released: release 1.1's run (run 016, commit 236e4dd) has not finished,
-  and its own figures may differ from run 015's, whose stages before route repair were run 014's
-  at 6 threads.
-- Run 013 ran in three parts in one build folder (`runs/013-clean-signoff.rst`): the first stopped
-  at the sign-off step on a usage error (`--record` with `--release`), the second found ECO 1's new
-  flops named without escaped brackets and lost ECO 2's route to the out-of-memory killer, and the
-  third, at commit f692219, built and signed off the three revisions. No base stage was redone
-  after the first part. An uninterrupted `make -j2 signoff` of the landed commit has not been run.
-- The DRC deck ran on 107 of the die's 532 windows at each level, and 61,607 to 61,620 markers in 16
-  rules that stock blocks break too are not judged. `lock` reads not applicable in a clone outside the
-  project's folder, as in CI.
-- The hand-off constraints check, in its OpenROAD sessions, passed at SS, TT and FF (0.000 ps) on
-  the speed grade's views of runs 014 and 015 and on the base's, rebuilt from the released commit
-  (`runs/015-clock-gate-taps.rst`). It has not run on the revisions.
-- Under `make signoff`, the ECO revisions' views took the base's level name (`ironwood_lpm.lef` and
-  so on in `build/LEVEL/views/`), because a sub-make inherited the caller's level. This was found by
-  reading the Makefile and a small make test, since run 013's view files were not at hand. The
-  Makefile now takes the level from the build folder; the revisions' views have not been written
-  again.
+- Release 1.1 is not made. In run 017 the base's release run is to be repeated on the same build
+  after the two mended items, and the three revisions' builds and sign-off runs and their own checks
+  had not finished when this was written
+  (`runs/017-release-1.1.rst`). Each revision's setup slack row in `runs/signoff.csv` is renewed by
+  an `--only slack --record` run on its build before its release run, as the base's was.
+- `runs/signoff.csv` holds run 017's setup and hold rows for the base; its other rows are still
+  run 013's (base and revisions) and run 014's (speed grade), which run 017's base figures match
+  within the 2% of the record check.
+- Margins of the plan, not of the specification, in run 017's base: hold at FF keeps +2.0 ps on
+  group 1's overflow macro's write data (an SRAM input with 50 ps of hold, on its typical view),
+  under the plan's 5 ps at sign-off. The clock arrivals spread over 67.5 ps across every sink,
+  inside the specification's 80 ps but over the plan's 60 ps. The speed grade keeps +1.2 ps of hold
+  at FF (a scan path from group 0's write data into group 3's key register, whose clock runs
+  through a gate tap) and +3.1 ps at TT.
+- Run 013 (release 1.0) ran in three parts in one build folder (`runs/013-clean-signoff.rst`), and
+  run 017 in three makes in one folder. An uninterrupted `make -j2 signoff` of a landed commit has
+  not been run to its end.
+- The DRC deck ran on 107 of the die's 532 windows at each level, and about 60,500 to 61,600 markers
+  in 16 rules that stock blocks break too are not judged.
+- The hand-off constraints check passed at SS, TT and FF (0.000 ps) on the speed grade's views of
+  runs 014 and 015 and on the base's rebuilt from release 1.0 (`runs/015-clock-gate-taps.rst`). It
+  has not run on run 017's views, nor on any revision's.
+- Under `make signoff`, release 1.0's revisions' views took the base's level name, because a
+  sub-make inherited the caller's level; the Makefile now takes the level from the build folder.
+  Run 017 writes the revisions' views again; their names have not been looked at yet.
 
 ## Known weaknesses
 
@@ -203,10 +224,18 @@ the speed grade beside the base.
   base length cannot change without changing the bucket.
 - Every detailed route, even of a dozen touched nets in route repair or an ECO, repeats the router's
   full first pass over the block (about 10 minutes on 8 threads) and holds about 20 GB, so the
-  levels are routed one after another. The base's route repair needs two rounds because the first
-  route cut a scan-enable wire on a flop's SE pin at a work-area edge (runs 011 to 014); the speed
-  grade routes such nets again beforehand, while the base and the ECO scripts keep their released
-  scripts and retry loops.
+  levels are routed one after another. On this machine a full detailed route took 57 minutes in
+  run 017 (33 in run 013), so `make -j2 signoff` takes longer than a working session. The base's
+  route repair needs two rounds because its first route stops on a pin without an access point
+  (DRT-1231: an SE pin in runs 011 to 014, a D pin in run 017); the speed grade routes nets cut on
+  their own pins again beforehand, while the base and the ECO scripts keep their retry loops.
+- The router's incremental mode can wrap an edge's usage below zero during global-route repair
+  (GRT-0229, the speed grade in run 017). The stage then repairs on full routes instead, which took
+  two setup repairs to come within 0.5 ps of the incremental result of run 014.
+- Route repair times the nets that it creates on placement estimates, so its hold figure can read a
+  few ps better than the extraction after it (+4.8 against -1.5 ps on the speed grade's clock gate
+  taps in run 017). The timing ECO swaps the launching flops of paths within 1 ps of hold to RVT,
+  which covers only misses that a slower clock-to-output can close.
 - Sign-off loads one corner at a time and the flow two, so the register that the port budgets count
   from differs between them; route repair allows for the offset that it measures, and the flow's
   own reports of port hold read up to a few ps better than sign-off's.
