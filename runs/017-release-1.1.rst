@@ -105,7 +105,13 @@ run signoff/ironwood_lpm.toml --only slack --record`` on the same build renewed 
 check of the base passed: four-state simulation (``req_ready`` first 1 at cycle 259 after each
 reset), scan shift through the 8 chains, floorplan, clock (insertion 324.4 ps, skew 67.5 ps over
 every sink, clock slew at TT 35.3, 35.7 and 45.2 ps at registers, macros and gates), cells (SLVT
-2.66%) and the supply grid. The base's release run was started again on the same build at 1f89a0e.
+2.66%) and the supply grid. The base's release run was started again on the same build at 1f89a0e (``signoff run
+signoff/ironwood_lpm.toml --release -j 8 --out build/ironwood_lpm/release``, from about 06:13, when
+the speed grade's run freed the lock, to 06:42)::
+
+   PASS  faults       8 of 8 items passed, 294 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS ironwood_lpm: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
 Speed grade, release bars, on the database built at 57d4ece::
 

@@ -16,10 +16,10 @@ same design at 833 ps (1.2 GHz); and a mend of the request FIFO (commit 2d88fa1)
 `req_ready` is 0 from the edge at which a reset takes effect, so that no beat is taken at the edge
 where the FIFO behind it resets. The mend is an RTL change after freeze, so every level is laid out
 again. Release 1.1's build (run 017, `runs/017-release-1.1.rst`) has built the base and the speed
-grade and is building the revisions. The base passed every sign-off check at the release bars but
-two (a planted fault that named the old register, and the record of its setup slack, which moved
-up by 21.8 ps), and all its own checks; both items are mended on the same build, and its release
-run is being repeated. The speed grade gave SIGNOFF PASS at the release bars, with +20.9 ps of
+grade and is building the revisions. The base gave SIGNOFF PASS at the release bars on its second run
+(the first failed a planted fault that named the old register, and the record of its setup slack,
+which had moved up by 21.8 ps; both were mended without touching the build) and passed every own
+check. The speed grade gave SIGNOFF PASS at the release bars, with +20.9 ps of
 setup at SS and +1.2 ps of hold at FF, and passed every own check. The revisions' builds had not
 finished when this README was written (Releases).
 
@@ -43,9 +43,10 @@ release 1.1: `make signoff` at 8 threads on an empty folder from a fresh clone o
 whose sign-off run of the base used the release bars (`--release`). That run failed two items that
 the build does not touch, the planted fault that names the request FIFO's ready register (fixed in
 commit 1f89a0e) and `record`, where setup had moved 21.8 ps above run 013's row (renewed by an
-`--only slack --record` run on the same build); every other check passed. SS is the slow corner
-(0.63 V, 100 C) with 5% OCV and the specification's uncertainty. Figures that rest on the SRAMs'
-typical-only timing views or power are estimates. Release 1.0's figures are in
+`--only slack --record` run on the same build); every other check passed. Its second release run,
+on the same build at commit 1f89a0e, gave SIGNOFF PASS with 8 of 8 planted faults caught. SS is the
+slow corner (0.63 V, 100 C) with 5% OCV and the specification's uncertainty. Figures that rest on
+the SRAMs' typical-only timing views or power are estimates. Release 1.0's figures are in
 `runs/013-clean-signoff.rst`.
 
 | target | specification | measured | source |
@@ -67,7 +68,7 @@ typical-only timing views or power are estimates. Release 1.0's figures are in
 | scan | full scan, 8 chains within 10% | 6,200 of 6,200 flops in 8 chains of 774 to 776 (0.26%), shifted through | `make check-floorplan`, `make check-scan-shift` |
 | RTL coverage | 90% of lines and branches | 100% and 100% | `signoff` coverage |
 | mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | `signoff` mutants |
-| planted faults | each caught | 7 of 8 in run 017 (the eighth named the old register; its fix is seen to fail the four-state check on the cut netlist and to pass on the intact one, not yet in a sign-off run) | `signoff` faults |
+| planted faults | each caught | 8 of 8 (second release run) | `signoff` faults |
 | instances | about 50,000 (estimate) | 24,253 synthesised, 29,038 standard cells routed | `signoff` size, `make check-cells` |
 
 The block holds 4,608 routes at most (`OVERFLOW_ENTRIES` = 4). The plan gives the size at both values
@@ -81,7 +82,7 @@ Run 017's levels so far, from each level's sign-off run at the release bars and 
 | figure | `ironwood_lpm` | `ironwood_lpm_fast` |
 |---|---|---|
 | clock | 941 ps | 833 ps |
-| sign-off, release bars | 28 passed, 4 not applicable; failed faults (a fault definition, mended) and record (the slack row, renewed); to be repeated | SIGNOFF PASS (29 passed, 5 not applicable), with `record` against run 014's rows |
+| sign-off, release bars | SIGNOFF PASS (30 passed, 4 not applicable) in the second run; the first failed faults (a fault definition, mended) and record (the slack rows, renewed) | SIGNOFF PASS (29 passed, 5 not applicable), with `record` against run 014's rows |
 | own checks | all 6 passed | all 6 passed |
 | setup at SS, func | +47.5 ps | +20.9 ps |
 | hold at FF | +2.0 ps | +1.2 ps |
@@ -187,8 +188,7 @@ the speed grade beside the base.
 
 ## Open items
 
-- Release 1.1 is not made. In run 017 the base's release run is to be repeated on the same build
-  after the two mended items, and the three revisions' builds and sign-off runs and their own checks
+- Release 1.1 is not made. In run 017 the three revisions' builds, sign-off runs and own checks
   had not finished when this was written
   (`runs/017-release-1.1.rst`). Each revision's setup slack row in `runs/signoff.csv` is renewed by
   an `--only slack --record` run on its build before its release run, as the base's was.
