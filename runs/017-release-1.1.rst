@@ -134,5 +134,19 @@ mean register arrival, SS       259.7 ps            265.1 ps
 DRC markers not judged          60,510              60,363
 ==============================  ==================  ==================
 
-The revisions were still being built when this record was last written: ECO 1's script had routed
-once, stopped on DRT-1231 at ``u_result_fifo.entries[14][39]``, pin SE, and was routing again.
+Revisions
+---------
+
+ECO 1's script (05:01 to 06:24, beside the base's sign-off runs) added 64 cells and moved none. Its
+first detailed route stopped on DRT-1231 at ``u_result_fifo.entries[14][39]``, pin SE, and its
+retry routed that net again, ending with 0 violations. Its slack rows were renewed first (``--only
+slack --record``: setup 0.047757, hold 0.002712 ns), then its release run::
+
+   SIGNOFF PASS ironwood_lpm_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+and its scan shift, floorplan and supply checks passed. Its views carry its own name. Figures:
+setup +47.8 ps, hold +2.7 / 11.8 / 22.9 ps at FF / TT / SS, 29,102 cells (4,774.8 um2), wire
+520,744 um, 80.8 mW and 1.17% / 1.11% of drop (estimates), 6,204 flops.
+
+ECO 2's script ran from 06:24 to 07:03; its slack rows were renewed (setup 0.024640, hold 0.000821
+ns) and its release run started at 07:12. The stacked revision's script started at 07:09.

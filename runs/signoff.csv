@@ -21,11 +21,11 @@ ironwood_lpm_eco1,core_area_um2,49400.3
 ironwood_lpm_eco1,die_area_um2,50385
 ironwood_lpm_eco1,excepted_endpoints,4
 ironwood_lpm_eco1,exceptions,6
-ironwood_lpm_eco1,hold_slack_ns,0.002683
+ironwood_lpm_eco1,hold_slack_ns,0.002712
 ironwood_lpm_eco1,max_delays_ns,0.47
 ironwood_lpm_eco1,period_ns,0.941
 ironwood_lpm_eco1,power_mw,80.9521
-ironwood_lpm_eco1,setup_slack_ns,0.02568
+ironwood_lpm_eco1,setup_slack_ns,0.047757
 ironwood_lpm_eco1,synth_cells,24394
 ironwood_lpm_eco1,timed_endpoints,29993
 ironwood_lpm_eco1,wire_length_um,520285
@@ -51,11 +51,11 @@ ironwood_lpm_eco2,core_area_um2,49400.3
 ironwood_lpm_eco2,die_area_um2,50385
 ironwood_lpm_eco2,excepted_endpoints,4
 ironwood_lpm_eco2,exceptions,6
-ironwood_lpm_eco2,hold_slack_ns,0.002775
+ironwood_lpm_eco2,hold_slack_ns,0.000821
 ironwood_lpm_eco2,max_delays_ns,0.47
 ironwood_lpm_eco2,period_ns,0.941
 ironwood_lpm_eco2,power_mw,80.9139
-ironwood_lpm_eco2,setup_slack_ns,0.02568
+ironwood_lpm_eco2,setup_slack_ns,0.02464
 ironwood_lpm_eco2,synth_cells,24356
 ironwood_lpm_eco2,timed_endpoints,29981
 ironwood_lpm_eco2,wire_length_um,519997

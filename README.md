@@ -20,8 +20,9 @@ grade and is building the revisions. The base gave SIGNOFF PASS at the release b
 (the first failed a planted fault that named the old register, and the record of its setup slack,
 which had moved up by 21.8 ps; both were mended without touching the build) and passed every own
 check. The speed grade gave SIGNOFF PASS at the release bars, with +20.9 ps of
-setup at SS and +1.2 ps of hold at FF, and passed every own check. The revisions' builds had not
-finished when this README was written (Releases).
+setup at SS and +1.2 ps of hold at FF, and passed every own check. ECO 1 gave SIGNOFF PASS at the release bars
+and passed its own checks; ECO 2's sign-off run and the stacked revision's build had not finished
+when this README was written (Releases).
 
 `make signoff` builds from an empty folder the routed, filled database, the GDS and the hand-off
 views of the base, the three ECO revisions on the base's routed database and the speed grade in a
@@ -77,25 +78,26 @@ of `OVERFLOW_ENTRIES` and the fill that the reference model reaches on random ta
 ### Each level
 
 Run 017's levels so far, from each level's sign-off run at the release bars and its own checks
-(`runs/017-release-1.1.rst`). The revisions of this tree were still being built.
+(`runs/017-release-1.1.rst`). ECO 2 and the stacked revision were still in progress when this was
+written. A revision's own checks are its scan shift, floorplan and supply checks.
 
-| figure | `ironwood_lpm` | `ironwood_lpm_fast` |
-|---|---|---|
-| clock | 941 ps | 833 ps |
-| sign-off, release bars | SIGNOFF PASS (30 passed, 4 not applicable) in the second run; the first failed faults (a fault definition, mended) and record (the slack rows, renewed) | SIGNOFF PASS (29 passed, 5 not applicable), with `record` against run 014's rows |
-| own checks | all 6 passed | all 6 passed |
-| setup at SS, func | +47.5 ps | +20.9 ps |
-| hold at FF | +2.0 ps | +1.2 ps |
-| hold at TT / SS | +11.8 / +22.4 ps | +3.1 / +6.5 ps |
-| standard cells, cell area | 29,038 cells, 4,764.7 um2 | 29,158 cells, 4,781.2 um2 |
-| SLVT share (limit 25%) | 2.7% | 2.9% |
-| wire length | 520,269 um | 520,899 um |
-| clock insertion, skew over every sink (limits 350, 80 ps) | 324.4, 67.5 ps | 310.1, 53.3 ps |
-| IR drop VDD / VSS at SS (estimate) | 1.17% / 1.10% | 1.20% / 1.73% |
-| power at SS (estimate) | 80.7 mW | 90.9 mW |
-| mean register clock arrival at SS | 259.7 ps | 265.1 ps |
-| router violations, DRC | 0, 0 | 0, 0 |
-| coverage lines / branches, mutants killed | 100% / 100%, 100% / 100% | 100% / 100%, 100% / 100% |
+| figure | `ironwood_lpm` | `ironwood_lpm_eco1` | `ironwood_lpm_eco2` | `ironwood_lpm_eco1_eco2` | `ironwood_lpm_fast` |
+|---|---|---|---|---|---|
+| clock | 941 ps | 941 ps | 941 ps | 941 ps | 833 ps |
+| sign-off, release bars | SIGNOFF PASS (30 passed, 4 not applicable) in the second run; the first failed faults (a fault definition, mended) and record (the slack rows, renewed) | SIGNOFF PASS (30 passed, 4 not applicable), after its slack rows were renewed | in progress | in progress | SIGNOFF PASS (29 passed, 5 not applicable), with `record` against run 014's rows |
+| own checks | all 6 passed | scan shift, floorplan, supply: passed | in progress | in progress | all 6 passed |
+| setup at SS, func | +47.5 ps | +47.8 ps | in progress | in progress | +20.9 ps |
+| hold at FF | +2.0 ps | +2.7 ps | in progress | in progress | +1.2 ps |
+| hold at TT / SS | +11.8 / +22.4 ps | +11.8 / +22.9 ps | in progress | in progress | +3.1 / +6.5 ps |
+| standard cells, cell area | 29,038 cells, 4,764.7 um2 | 29,102 cells, 4,774.8 um2 (64 added, 0 moved) | in progress | in progress | 29,158 cells, 4,781.2 um2 |
+| SLVT share (limit 25%) | 2.7% | not measured | in progress | in progress | 2.9% |
+| wire length | 520,269 um | 520,744 um | in progress | in progress | 520,899 um |
+| clock insertion, skew over every sink (limits 350, 80 ps) | 324.4, 67.5 ps | not measured (tree frozen) | in progress | in progress | 310.1, 53.3 ps |
+| IR drop VDD / VSS at SS (estimate) | 1.17% / 1.10% | 1.17% / 1.11% | in progress | in progress | 1.20% / 1.73% |
+| power at SS (estimate) | 80.7 mW | 80.8 mW | in progress | in progress | 90.9 mW |
+| mean register clock arrival at SS | 259.7 ps | 260.7 ps | in progress | in progress | 265.1 ps |
+| router violations, DRC | 0, 0 | 0, 0 | in progress | in progress | 0, 0 |
+| coverage lines / branches, mutants killed | 100% / 100%, 100% / 100% | 100% / 100%, 100% / 100% | in progress | in progress | 100% / 100%, 100% / 100% |
 
 Release 1.0's levels come from run 013's recorded sign-off run of each level (`--record`, which
 wrote their rows of `runs/signoff.csv`) and its `--release` run on the same build, before the reset
@@ -188,8 +190,8 @@ the speed grade beside the base.
 
 ## Open items
 
-- Release 1.1 is not made. In run 017 the three revisions' builds, sign-off runs and own checks
-  had not finished when this was written
+- Release 1.1 is not made. In run 017 ECO 2's sign-off run and the stacked revision's build,
+  sign-off run and own checks had not finished when this was written
   (`runs/017-release-1.1.rst`). Each revision's setup slack row in `runs/signoff.csv` is renewed by
   an `--only slack --record` run on its build before its release run, as the base's was.
 - `runs/signoff.csv` holds run 017's setup and hold rows for the base; its other rows are still
@@ -210,8 +212,8 @@ the speed grade beside the base.
   runs 014 and 015 and on the base's rebuilt from release 1.0 (`runs/015-clock-gate-taps.rst`). It
   has not run on run 017's views, nor on any revision's.
 - Under `make signoff`, release 1.0's revisions' views took the base's level name, because a
-  sub-make inherited the caller's level; the Makefile now takes the level from the build folder.
-  Run 017 writes the revisions' views again; their names have not been looked at yet.
+  sub-make inherited the caller's level. In run 017, with the level taken from the build folder,
+  ECO 1's and ECO 2's views carry their own names (`ironwood_lpm_eco1_slow.lib` and so on).
 
 ## Known weaknesses
 
