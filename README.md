@@ -194,9 +194,9 @@ the speed grade beside the base.
   sign-off run and own checks had not finished when this was written
   (`runs/017-release-1.1.rst`). Each revision's setup slack row in `runs/signoff.csv` is renewed by
   an `--only slack --record` run on its build before its release run, as the base's was.
-- `runs/signoff.csv` holds run 017's setup and hold rows for the base; its other rows are still
-  run 013's (base and revisions) and run 014's (speed grade), which run 017's base figures match
-  within the 2% of the record check.
+- `runs/signoff.csv` holds run 017's setup and hold rows for the base, ECO 1 and ECO 2; its other
+  rows are still run 013's (base and revisions) and run 014's (speed grade), which run 017's
+  figures match within the 2% of the record check.
 - Margins of the plan, not of the specification, in run 017's base: hold at FF keeps +2.0 ps on
   group 1's overflow macro's write data (an SRAM input with 50 ps of hold, on its typical view),
   under the plan's 5 ps at sign-off. The clock arrivals spread over 67.5 ps across every sink,
