@@ -149,4 +149,14 @@ setup +47.8 ps, hold +2.7 / 11.8 / 22.9 ps at FF / TT / SS, 29,102 cells (4,774.
 520,744 um, 80.8 mW and 1.17% / 1.11% of drop (estimates), 6,204 flops.
 
 ECO 2's script ran from 06:24 to 07:03; its slack rows were renewed (setup 0.024640, hold 0.000821
-ns) and its release run started at 07:12. The stacked revision's script started at 07:09.
+ns) and its release run (07:12 to 07:38) gave::
+
+   SIGNOFF PASS ironwood_lpm_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+and its scan shift, floorplan and supply checks passed. It added 8 cells and moved none. Figures:
+setup +24.6 ps, hold +0.8 / 11.8 / 20.8 ps at FF / TT / SS (the worst FF path is the base's, group
+0's write data register to group 1's overflow macro), 29,046 cells (4,765.7 um2), wire 520,461 um,
+80.8 mW and 1.17% / 1.10% of drop (estimates), 6,201 flops.
+
+The stacked revision's script started at 07:09, with ECO 2's database beside it, and had not
+finished its sign-off when the session's end came near (about 08:15); it is not signed off.

@@ -36,11 +36,11 @@ ironwood_lpm_eco1_eco2,core_area_um2,49400.3
 ironwood_lpm_eco1_eco2,die_area_um2,50385
 ironwood_lpm_eco1_eco2,excepted_endpoints,4
 ironwood_lpm_eco1_eco2,exceptions,6
-ironwood_lpm_eco1_eco2,hold_slack_ns,0.002716
+ironwood_lpm_eco1_eco2,hold_slack_ns,0.001862
 ironwood_lpm_eco1_eco2,max_delays_ns,0.47
 ironwood_lpm_eco1_eco2,period_ns,0.941
 ironwood_lpm_eco1_eco2,power_mw,80.9545
-ironwood_lpm_eco1_eco2,setup_slack_ns,0.025702
+ironwood_lpm_eco1_eco2,setup_slack_ns,0.023395
 ironwood_lpm_eco1_eco2,synth_cells,24415
 ironwood_lpm_eco1_eco2,timed_endpoints,29997
 ironwood_lpm_eco1_eco2,wire_length_um,520499

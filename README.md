@@ -20,9 +20,9 @@ grade and is building the revisions. The base gave SIGNOFF PASS at the release b
 (the first failed a planted fault that named the old register, and the record of its setup slack,
 which had moved up by 21.8 ps; both were mended without touching the build) and passed every own
 check. The speed grade gave SIGNOFF PASS at the release bars, with +20.9 ps of
-setup at SS and +1.2 ps of hold at FF, and passed every own check. ECO 1 gave SIGNOFF PASS at the release bars
-and passed its own checks; ECO 2's sign-off run and the stacked revision's build had not finished
-when this README was written (Releases).
+setup at SS and +1.2 ps of hold at FF, and passed every own check. ECO 1 and ECO 2 gave SIGNOFF PASS at the release bars
+and passed their own checks; the stacked revision's build and sign-off run had not finished when
+this README was written (Releases).
 
 `make signoff` builds from an empty folder the routed, filled database, the GDS and the hand-off
 views of the base, the three ECO revisions on the base's routed database and the speed grade in a
@@ -78,26 +78,25 @@ of `OVERFLOW_ENTRIES` and the fill that the reference model reaches on random ta
 ### Each level
 
 Run 017's levels so far, from each level's sign-off run at the release bars and its own checks
-(`runs/017-release-1.1.rst`). ECO 2 and the stacked revision were still in progress when this was
-written. A revision's own checks are its scan shift, floorplan and supply checks.
+(`runs/017-release-1.1.rst`). The stacked revision was still in progress when this was written. A revision's own checks are its scan shift, floorplan and supply checks.
 
 | figure | `ironwood_lpm` | `ironwood_lpm_eco1` | `ironwood_lpm_eco2` | `ironwood_lpm_eco1_eco2` | `ironwood_lpm_fast` |
 |---|---|---|---|---|---|
 | clock | 941 ps | 941 ps | 941 ps | 941 ps | 833 ps |
-| sign-off, release bars | SIGNOFF PASS (30 passed, 4 not applicable) in the second run; the first failed faults (a fault definition, mended) and record (the slack rows, renewed) | SIGNOFF PASS (30 passed, 4 not applicable), after its slack rows were renewed | in progress | in progress | SIGNOFF PASS (29 passed, 5 not applicable), with `record` against run 014's rows |
-| own checks | all 6 passed | scan shift, floorplan, supply: passed | in progress | in progress | all 6 passed |
-| setup at SS, func | +47.5 ps | +47.8 ps | in progress | in progress | +20.9 ps |
-| hold at FF | +2.0 ps | +2.7 ps | in progress | in progress | +1.2 ps |
-| hold at TT / SS | +11.8 / +22.4 ps | +11.8 / +22.9 ps | in progress | in progress | +3.1 / +6.5 ps |
-| standard cells, cell area | 29,038 cells, 4,764.7 um2 | 29,102 cells, 4,774.8 um2 (64 added, 0 moved) | in progress | in progress | 29,158 cells, 4,781.2 um2 |
-| SLVT share (limit 25%) | 2.7% | not measured | in progress | in progress | 2.9% |
-| wire length | 520,269 um | 520,744 um | in progress | in progress | 520,899 um |
-| clock insertion, skew over every sink (limits 350, 80 ps) | 324.4, 67.5 ps | not measured (tree frozen) | in progress | in progress | 310.1, 53.3 ps |
-| IR drop VDD / VSS at SS (estimate) | 1.17% / 1.10% | 1.17% / 1.11% | in progress | in progress | 1.20% / 1.73% |
-| power at SS (estimate) | 80.7 mW | 80.8 mW | in progress | in progress | 90.9 mW |
-| mean register clock arrival at SS | 259.7 ps | 260.7 ps | in progress | in progress | 265.1 ps |
-| router violations, DRC | 0, 0 | 0, 0 | in progress | in progress | 0, 0 |
-| coverage lines / branches, mutants killed | 100% / 100%, 100% / 100% | 100% / 100%, 100% / 100% | in progress | in progress | 100% / 100%, 100% / 100% |
+| sign-off, release bars | SIGNOFF PASS (30 passed, 4 not applicable) in the second run; the first failed faults (a fault definition, mended) and record (the slack rows, renewed) | SIGNOFF PASS (30 passed, 4 not applicable), after its slack rows were renewed | SIGNOFF PASS (30 passed, 4 not applicable), after its slack rows were renewed | in progress | SIGNOFF PASS (29 passed, 5 not applicable), with `record` against run 014's rows |
+| own checks | all 6 passed | scan shift, floorplan, supply: passed | scan shift, floorplan, supply: passed | in progress | all 6 passed |
+| setup at SS, func | +47.5 ps | +47.8 ps | +24.6 ps | in progress | +20.9 ps |
+| hold at FF | +2.0 ps | +2.7 ps | +0.8 ps | in progress | +1.2 ps |
+| hold at TT / SS | +11.8 / +22.4 ps | +11.8 / +22.9 ps | +11.8 / +20.8 ps | in progress | +3.1 / +6.5 ps |
+| standard cells, cell area | 29,038 cells, 4,764.7 um2 | 29,102 cells, 4,774.8 um2 (64 added, 0 moved) | 29,046 cells, 4,765.7 um2 (8 added, 0 moved) | in progress | 29,158 cells, 4,781.2 um2 |
+| SLVT share (limit 25%) | 2.7% | not measured | not measured | in progress | 2.9% |
+| wire length | 520,269 um | 520,744 um | 520,461 um | in progress | 520,899 um |
+| clock insertion, skew over every sink (limits 350, 80 ps) | 324.4, 67.5 ps | not measured (tree frozen) | not measured (tree frozen) | in progress | 310.1, 53.3 ps |
+| IR drop VDD / VSS at SS (estimate) | 1.17% / 1.10% | 1.17% / 1.11% | 1.17% / 1.10% | in progress | 1.20% / 1.73% |
+| power at SS (estimate) | 80.7 mW | 80.8 mW | 80.8 mW | in progress | 90.9 mW |
+| mean register clock arrival at SS | 259.7 ps | 260.7 ps | 260.3 ps | in progress | 265.1 ps |
+| router violations, DRC | 0, 0 | 0, 0 | 0, 0 | in progress | 0, 0 |
+| coverage lines / branches, mutants killed | 100% / 100%, 100% / 100% | 100% / 100%, 100% / 100% | 100% / 100%, 100% / 100% | in progress | 100% / 100%, 100% / 100% |
 
 Release 1.0's levels come from run 013's recorded sign-off run of each level (`--record`, which
 wrote their rows of `runs/signoff.csv`) and its `--release` run on the same build, before the reset
@@ -190,8 +189,8 @@ the speed grade beside the base.
 
 ## Open items
 
-- Release 1.1 is not made. In run 017 ECO 2's sign-off run and the stacked revision's build,
-  sign-off run and own checks had not finished when this was written
+- Release 1.1 is not made. In run 017 the stacked revision's build, sign-off run and own checks
+  had not finished when this was written
   (`runs/017-release-1.1.rst`). Each revision's setup slack row in `runs/signoff.csv` is renewed by
   an `--only slack --record` run on its build before its release run, as the base's was.
 - `runs/signoff.csv` holds run 017's setup and hold rows for the base, ECO 1 and ECO 2; its other
@@ -202,7 +201,8 @@ the speed grade beside the base.
   under the plan's 5 ps at sign-off. The clock arrivals spread over 67.5 ps across every sink,
   inside the specification's 80 ps but over the plan's 60 ps. The speed grade keeps +1.2 ps of hold
   at FF (a scan path from group 0's write data into group 3's key register, whose clock runs
-  through a gate tap) and +3.1 ps at TT.
+  through a gate tap) and +3.1 ps at TT, and ECO 2 +0.8 ps at FF (the base's write data path to
+  group 1's overflow macro).
 - Run 013 (release 1.0) ran in three parts in one build folder (`runs/013-clean-signoff.rst`), and
   run 017 in three makes in one folder. An uninterrupted `make -j2 signoff` of a landed commit has
   not been run to its end.
