@@ -158,5 +158,6 @@ setup +24.6 ps, hold +0.8 / 11.8 / 20.8 ps at FF / TT / SS (the worst FF path is
 0's write data register to group 1's overflow macro), 29,046 cells (4,765.7 um2), wire 520,461 um,
 80.8 mW and 1.17% / 1.10% of drop (estimates), 6,201 flops.
 
-The stacked revision's script started at 07:09, with ECO 2's database beside it, and had not
-finished its sign-off when the session's end came near (about 08:15); it is not signed off.
+The stacked revision's script ran from 07:09 to 07:48 (slack rows renewed first) and its release
+run started at 07:56; it had not ended when this record was last written (08:20), so the stacked
+revision is not signed off in this record.

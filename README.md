@@ -21,8 +21,8 @@ grade and is building the revisions. The base gave SIGNOFF PASS at the release b
 which had moved up by 21.8 ps; both were mended without touching the build) and passed every own
 check. The speed grade gave SIGNOFF PASS at the release bars, with +20.9 ps of
 setup at SS and +1.2 ps of hold at FF, and passed every own check. ECO 1 and ECO 2 gave SIGNOFF PASS at the release bars
-and passed their own checks; the stacked revision's build and sign-off run had not finished when
-this README was written (Releases).
+and passed their own checks; the stacked revision was built and in its sign-off run when this
+README was written (Releases).
 
 `make signoff` builds from an empty folder the routed, filled database, the GDS and the hand-off
 views of the base, the three ECO revisions on the base's routed database and the speed grade in a
