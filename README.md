@@ -15,14 +15,14 @@ in two ways, which release 1.1 is to sign off together: the speed grade `ironwoo
 same design at 833 ps (1.2 GHz); and a mend of the request FIFO (commit 2d88fa1), after which
 `req_ready` is 0 from the edge at which a reset takes effect, so that no beat is taken at the edge
 where the FIFO behind it resets. The mend is an RTL change after freeze, so every level is laid out
-again. Release 1.1's build (run 017, `runs/017-release-1.1.rst`) has built the base and the speed
-grade and is building the revisions. The base gave SIGNOFF PASS at the release bars on its second run
-(the first failed a planted fault that named the old register, and the record of its setup slack,
-which had moved up by 21.8 ps; both were mended without touching the build) and passed every own
-check. The speed grade gave SIGNOFF PASS at the release bars, with +20.9 ps of
-setup at SS and +1.2 ps of hold at FF, and passed every own check. ECO 1 and ECO 2 gave SIGNOFF PASS at the release bars
-and passed their own checks; the stacked revision was built and in its sign-off run when this
-README was written (Releases).
+again. Release 1.1's build (run 017, `runs/017-release-1.1.rst`) gave SIGNOFF PASS at the release
+bars for the base, ECO 1, ECO 2 and the speed grade, each with every own check passing, but its
+folder was lost before the stacked revision's release run ended. Run 018
+(`runs/018-release-1.1-rebuild.rst`) builds the chain again from an empty folder at commit 3d9e134:
+the base's timing ECO database came out byte for byte as run 017's (same sha256) and the speed
+grade with run 017's figures exactly, and the base again gave SIGNOFF PASS at the release bars with
+every own check passing. The stacked revision was being built when this README was written, so
+release 1.1 is not made yet (Releases).
 
 `make signoff` builds from an empty folder the routed, filled database, the GDS and the hand-off
 views of the base, the three ECO revisions on the base's routed database and the speed grade in a
@@ -209,8 +209,9 @@ the speed grade beside the base.
 - The DRC deck ran on 107 of the die's 532 windows at each level, and about 60,500 to 61,600 markers
   in 16 rules that stock blocks break too are not judged.
 - The hand-off constraints check passed at SS, TT and FF (0.000 ps) on the speed grade's views of
-  runs 014 and 015 and on the base's rebuilt from release 1.0 (`runs/015-clock-gate-taps.rst`). It
-  has not run on run 017's views, nor on any revision's.
+  runs 014 and 015, on the base's rebuilt from release 1.0 (`runs/015-clock-gate-taps.rst`), and on
+  the base's and the speed grade's views of run 018, which are run 017's layouts. It has not run on
+  any revision's views.
 - Under `make signoff`, release 1.0's revisions' views took the base's level name, because a
   sub-make inherited the caller's level. In run 017, with the level taken from the build folder,
   ECO 1's and ECO 2's views carry their own names (`ironwood_lpm_eco1_slow.lib` and so on).
