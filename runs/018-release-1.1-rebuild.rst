@@ -74,6 +74,16 @@ and every own check passed (four-state simulation, scan shift, floorplan, clock,
 Its figures are run 017's: setup +47.544 ps at SS, hold +2.015 / 11.755 / 22.432 ps at FF / TT /
 SS, 29,038 cells, 4,764.7 um2, 80.7 mW and 1.17% of drop at SS (estimates).
 
-ECO 1's script ran from 14:09 to 15:20 in chain A. The stacked revision's script started at 15:20;
-the speed grade's release run was going in chain B. This record was last written at 15:28, before
-either ended.
+Speed grade, release bars (chain B, 15:10 to 15:37)::
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS ironwood_lpm_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+and every own check passed. Its figures are run 017's: setup +20.896 ps at SS, hold +1.248 / 3.069 /
+6.451 ps at FF / TT / SS, 29,158 cells, 4,781.2 um2, 90.9 mW and 1.73% of drop at SS (estimates).
+
+ECO 1's script ran from 14:09 to 15:20 in chain A, and its release run started at about 15:48 in a
+fourth script (chain C, nice 19). The stacked revision's script started at 15:20. With about 38 of
+47 GB in use by the two, chain C's later targets (ECO 2's build and release run) were dropped at
+16:00, since they could not end within the session and would have run beside the stacked
+revision's sign-off; ECO 2's run 017 pass stands on the same flow and the same base.

@@ -61,3 +61,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 017-release-1.1,signoff ironwood_lpm_eco2 (release bars),24.6,0.0,0.8,0,0,4765.7
 018-release-1.1-rebuild,timing_eco (sha256 as run 017),47.5,0.0,2.0,0,,4764.7
 018-release-1.1-rebuild,signoff (release bars),47.5,0.0,2.0,0,0,4764.7
+018-release-1.1-rebuild,signoff ironwood_lpm_fast (833 ps; release bars),20.9,0.0,1.2,0,0,4781.2
