@@ -87,3 +87,20 @@ fourth script (chain C, nice 19). The stacked revision's script started at 15:20
 47 GB in use by the two, chain C's later targets (ECO 2's build and release run) were dropped at
 16:00, since they could not end within the session and would have run beside the stacked
 revision's sign-off; ECO 2's run 017 pass stands on the same flow and the same base.
+
+Results of the stacked revision and ECO 1 (written at 17:05)::
+
+   SIGNOFF PASS ironwood_lpm_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS ironwood_lpm_eco1_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+both with ``record`` 17 of 17, and both passed their scan shift, floorplan and supply checks. ECO 1's
+figures are run 017's (setup +47.757 ps, hold +2.712 ps at FF). The stacked revision's script ran
+from 15:20 to 16:04 (8 cells added, 0 moved, 13 start nets routed again, 0 router violations) and
+its release run ended at 16:37: setup +23.4 ps at SS, hold +1.9 / 12.4 / 20.6 ps at FF / TT / SS,
+29,110 cells, 4,775.8 um2, wire 520,932 um, 80.8 mW and 1.17% of VDD drop at SS (estimates), 6,205
+flops, 0 DRC violations in the judged rules (60,529 stock markers not judged).
+
+So each of the five levels of commit 3d9e134 has given SIGNOFF PASS at the release bars with every
+own check passing: the base, ECO 1, the stacked revision and the speed grade in this run, and ECO 2
+in run 017 on the same base database (byte for byte) and the same ECO script. ECO 2 was not built
+again here.

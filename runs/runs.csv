@@ -62,3 +62,5 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 018-release-1.1-rebuild,timing_eco (sha256 as run 017),47.5,0.0,2.0,0,,4764.7
 018-release-1.1-rebuild,signoff (release bars),47.5,0.0,2.0,0,0,4764.7
 018-release-1.1-rebuild,signoff ironwood_lpm_fast (833 ps; release bars),20.9,0.0,1.2,0,0,4781.2
+018-release-1.1-rebuild,signoff ironwood_lpm_eco1_eco2 (release bars),23.4,0.0,1.9,0,0,4775.8
+018-release-1.1-rebuild,signoff ironwood_lpm_eco1 (release bars),47.8,0.0,2.7,0,0,4774.8

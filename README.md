@@ -8,21 +8,15 @@ status reads arrive in-band on the same stream and share its in-order pipeline.
 
 ![routed block](doc/layout.png)
 
-**Status: release 1.0 (commit 36ce27c) signs off the base `ironwood_lpm` and its revisions
-`ironwood_lpm_eco1`, `ironwood_lpm_eco2` and `ironwood_lpm_eco1_eco2` at 941 ps, each SIGNOFF PASS in
-run 013 and again under `--release`. This tree is not signed off yet.** It differs from release 1.0
-in two ways, which release 1.1 is to sign off together: the speed grade `ironwood_lpm_fast`, the
-same design at 833 ps (1.2 GHz); and a mend of the request FIFO (commit 2d88fa1), after which
-`req_ready` is 0 from the edge at which a reset takes effect, so that no beat is taken at the edge
-where the FIFO behind it resets. The mend is an RTL change after freeze, so every level is laid out
-again. Release 1.1's build (run 017, `runs/017-release-1.1.rst`) gave SIGNOFF PASS at the release
-bars for the base, ECO 1, ECO 2 and the speed grade, each with every own check passing, but its
-folder was lost before the stacked revision's release run ended. Run 018
-(`runs/018-release-1.1-rebuild.rst`) builds the chain again from an empty folder at commit 3d9e134:
-the base's timing ECO database came out byte for byte as run 017's (same sha256) and the speed
-grade with run 017's figures exactly, and the base again gave SIGNOFF PASS at the release bars with
-every own check passing. The stacked revision was being built when this README was written, so
-release 1.1 is not made yet (Releases).
+**Status: release 1.1 is commit 3d9e134.** It signs off five levels at the release bars, each by
+SIGNOFF PASS with every own check passing: the base `ironwood_lpm`, `ironwood_lpm_eco1`,
+`ironwood_lpm_eco2` and `ironwood_lpm_eco1_eco2` at 941 ps, and the speed grade `ironwood_lpm_fast`
+at 833 ps (1.2 GHz). Against release 1.0 (commit 36ce27c) it adds the speed grade and a mend of the
+request FIFO (commit 2d88fa1), after which `req_ready` is 0 from the edge at which a reset takes
+effect. The base, ECO 1, the stacked revision and the speed grade passed in run 018
+(`runs/018-release-1.1-rebuild.rst`), which rebuilt run 017's base byte for byte; ECO 2 passed in
+run 017 (`runs/017-release-1.1.rst`) on that same base and script and was not rebuilt in run 018.
+Later commits change documents only.
 
 `make signoff` builds from an empty folder the routed, filled database, the GDS and the hand-off
 views of the base, the three ECO revisions on the base's routed database and the speed grade in a
@@ -77,26 +71,27 @@ of `OVERFLOW_ENTRIES` and the fill that the reference model reaches on random ta
 
 ### Each level
 
-Run 017's levels so far, from each level's sign-off run at the release bars and its own checks
-(`runs/017-release-1.1.rst`). The stacked revision was still in progress when this was written. A revision's own checks are its scan shift, floorplan and supply checks.
+Release 1.1's levels, from each level's sign-off run at the release bars and its own checks: run 017
+(`runs/017-release-1.1.rst`) for the base, ECO 1, ECO 2 and the speed grade, whose figures run 018
+repeated exactly for all but ECO 2 (not rebuilt), and run 018 (`runs/018-release-1.1-rebuild.rst`) for the stacked revision. A revision's own checks are its scan shift, floorplan and supply checks.
 
 | figure | `ironwood_lpm` | `ironwood_lpm_eco1` | `ironwood_lpm_eco2` | `ironwood_lpm_eco1_eco2` | `ironwood_lpm_fast` |
 |---|---|---|---|---|---|
 | clock | 941 ps | 941 ps | 941 ps | 941 ps | 833 ps |
-| sign-off, release bars | SIGNOFF PASS (30 passed, 4 not applicable) in the second run; the first failed faults (a fault definition, mended) and record (the slack rows, renewed) | SIGNOFF PASS (30 passed, 4 not applicable), after its slack rows were renewed | SIGNOFF PASS (30 passed, 4 not applicable), after its slack rows were renewed | in progress | SIGNOFF PASS (29 passed, 5 not applicable), with `record` against run 014's rows |
-| own checks | all 6 passed | scan shift, floorplan, supply: passed | scan shift, floorplan, supply: passed | in progress | all 6 passed |
-| setup at SS, func | +47.5 ps | +47.8 ps | +24.6 ps | in progress | +20.9 ps |
-| hold at FF | +2.0 ps | +2.7 ps | +0.8 ps | in progress | +1.2 ps |
-| hold at TT / SS | +11.8 / +22.4 ps | +11.8 / +22.9 ps | +11.8 / +20.8 ps | in progress | +3.1 / +6.5 ps |
-| standard cells, cell area | 29,038 cells, 4,764.7 um2 | 29,102 cells, 4,774.8 um2 (64 added, 0 moved) | 29,046 cells, 4,765.7 um2 (8 added, 0 moved) | in progress | 29,158 cells, 4,781.2 um2 |
-| SLVT share (limit 25%) | 2.7% | not measured | not measured | in progress | 2.9% |
-| wire length | 520,269 um | 520,744 um | 520,461 um | in progress | 520,899 um |
-| clock insertion, skew over every sink (limits 350, 80 ps) | 324.4, 67.5 ps | not measured (tree frozen) | not measured (tree frozen) | in progress | 310.1, 53.3 ps |
-| IR drop VDD / VSS at SS (estimate) | 1.17% / 1.10% | 1.17% / 1.11% | 1.17% / 1.10% | in progress | 1.20% / 1.73% |
-| power at SS (estimate) | 80.7 mW | 80.8 mW | 80.8 mW | in progress | 90.9 mW |
-| mean register clock arrival at SS | 259.7 ps | 260.7 ps | 260.3 ps | in progress | 265.1 ps |
-| router violations, DRC | 0, 0 | 0, 0 | 0, 0 | in progress | 0, 0 |
-| coverage lines / branches, mutants killed | 100% / 100%, 100% / 100% | 100% / 100%, 100% / 100% | 100% / 100%, 100% / 100% | in progress | 100% / 100%, 100% / 100% |
+| sign-off, release bars | SIGNOFF PASS (30 passed, 4 not applicable) in the second run; the first failed faults (a fault definition, mended) and record (the slack rows, renewed); again in run 018 | SIGNOFF PASS (30 passed, 4 not applicable), after its slack rows were renewed; again in run 018 | SIGNOFF PASS (30 passed, 4 not applicable), after its slack rows were renewed | SIGNOFF PASS (30 passed, 4 not applicable), run 018 | SIGNOFF PASS (29 passed, 5 not applicable), with `record` against run 014's rows |
+| own checks | all 6 passed | scan shift, floorplan, supply: passed | scan shift, floorplan, supply: passed | scan shift, floorplan, supply: passed (run 018) | all 6 passed |
+| setup at SS, func | +47.5 ps | +47.8 ps | +24.6 ps | +23.4 ps | +20.9 ps |
+| hold at FF | +2.0 ps | +2.7 ps | +0.8 ps | +1.9 ps | +1.2 ps |
+| hold at TT / SS | +11.8 / +22.4 ps | +11.8 / +22.9 ps | +11.8 / +20.8 ps | +12.4 / +20.6 ps | +3.1 / +6.5 ps |
+| standard cells, cell area | 29,038 cells, 4,764.7 um2 | 29,102 cells, 4,774.8 um2 (64 added, 0 moved) | 29,046 cells, 4,765.7 um2 (8 added, 0 moved) | 29,110 cells, 4,775.8 um2 (8 added, 0 moved) | 29,158 cells, 4,781.2 um2 |
+| SLVT share (limit 25%) | 2.7% | not measured | not measured | not measured | 2.9% |
+| wire length | 520,269 um | 520,744 um | 520,461 um | 520,932 um | 520,899 um |
+| clock insertion, skew over every sink (limits 350, 80 ps) | 324.4, 67.5 ps | not measured (tree frozen) | not measured (tree frozen) | not measured (tree frozen) | 310.1, 53.3 ps |
+| IR drop VDD / VSS at SS (estimate) | 1.17% / 1.10% | 1.17% / 1.11% | 1.17% / 1.10% | 1.17% (VDD; VSS not read) | 1.20% / 1.73% |
+| power at SS (estimate) | 80.7 mW | 80.8 mW | 80.8 mW | 80.8 mW | 90.9 mW |
+| mean register clock arrival at SS | 259.7 ps | 260.7 ps | 260.3 ps | 260.4 ps | 265.1 ps |
+| router violations, DRC | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
+| coverage lines / branches, mutants killed | 100% / 100%, 100% / 100% | 100% / 100%, 100% / 100% | 100% / 100%, 100% / 100% | 100% / 100% (mutants, control mutants) | 100% / 100%, 100% / 100% |
 
 Release 1.0's levels come from run 013's recorded sign-off run of each level (`--record`, which
 wrote their rows of `runs/signoff.csv`) and its `--release` run on the same build, before the reset
@@ -162,7 +157,9 @@ of the router's incremental mode and now falls back to a full route (c491e4d, 21
 extracted hold missed by 1.5 ps until the timing ECO learned to swap the launching flops to RVT
 (57d4ece, which rebuilds the base's stage byte for byte). Three makes shared the folder so that the
 base's route repair could run beside the speed grade's route; `runs/017-release-1.1.rst` says what
-ran where. The release is not made until every level passes at the release bars.
+ran where. Run 018 built the chain again at commit 3d9e134 after run 017's folder was lost: the base came out
+byte for byte as run 017's, and the base, ECO 1, the stacked revision and the speed grade gave
+SIGNOFF PASS at the release bars with every own check passing. Release 1.1 is commit 3d9e134.
 
 ## How the final database is made
 
@@ -189,10 +186,9 @@ the speed grade beside the base.
 
 ## Open items
 
-- Release 1.1 is not made. In run 017 the stacked revision's build, sign-off run and own checks
-  had not finished when this was written
-  (`runs/017-release-1.1.rst`). Each revision's setup slack row in `runs/signoff.csv` is renewed by
-  an `--only slack --record` run on its build before its release run, as the base's was.
+- Release 1.1 was signed off over two builds of the same commit (runs 017 and 018, the second
+  reproducing the first's base byte for byte), not by one uninterrupted `make signoff`; ECO 2 was
+  not rebuilt in run 018.
 - `runs/signoff.csv` holds run 017's setup and hold rows for the base, ECO 1 and ECO 2; its other
   rows are still run 013's (base and revisions) and run 014's (speed grade), which run 017's
   figures match within the 2% of the record check.
